@@ -1,0 +1,80 @@
+{
+  "top": "nrm_search",
+  "files": [
+    "rtl/sync_2ff.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/sram_256x128.sv",
+    "rtl/ring_node.sv",
+    "rtl/counter_port.sv",
+    "rtl/search_*.sv",
+    "rtl/nrm_search.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.9375,
+      "target_ns": 0.9375
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "nrm_tb",
+    "files": [
+      "rtl/mode_capture.sv",
+      "rtl/lane_*.sv",
+      "rtl/nrm_lane.sv",
+      "rtl/top_*.sv",
+      "rtl/nrm_top.sv",
+      "tb/*.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_search",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/nrm_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/levels/nrm_search.mk",
+    "sdc": [
+      "constraints/nrm_search.func.sdc",
+      "constraints/nrm_search.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cell_area_um2",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

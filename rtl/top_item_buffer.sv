@@ -1,0 +1,142 @@
+// Merge item buffer. Items from the search partition pass an input register and wait in one of
+// sixteen rows, oldest first. A lane section item is rewritten on the way in, so that the merge
+// finds its word count less one in data[30:0], the keep of its last word in keep, and whether it
+// has one or two words in last and double.
+
+module top_item_buffer (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  input  logic         ofs_valid,
+  input  logic [1:0]   ofs_kind,
+  input  logic [255:0] ofs_data,
+  input  logic [31:0]  ofs_keep,
+  input  logic         ofs_last,
+  output logic         credit_ofs,
+
+  output logic         item_valid,
+  output logic [1:0]   item_kind,
+  output logic [255:0] item_data,
+  output logic [31:0]  item_keep,
+  output logic         item_last,
+  output logic         item_double,
+  input  logic         item_pop
+);
+
+  localparam int Depth = 16;
+
+  // Item input register
+  logic         in_valid;
+  logic [1:0]   in_kind;
+  logic [255:0] in_data;
+  logic [31:0]  in_keep;
+  logic         in_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= ofs_valid;
+    end
+    in_kind <= ofs_kind;
+    in_data <= ofs_data;
+    in_keep <= ofs_keep;
+    in_last <= ofs_last;
+  end
+
+  // Lane section rewrite
+  logic [35:0]  section_bytes;
+  logic [30:0]  words_less_one;
+  logic [31:0]  last_keep;
+  logic         section;
+  logic [255:0] stored_data;
+  logic [31:0]  stored_keep;
+  logic         stored_last;
+  logic         stored_double;
+
+  assign section = in_kind == 2'd1;
+  assign section_bytes = in_data[35:0];
+  assign words_less_one = 31'((section_bytes - 36'd1) >> 5);
+
+  always_comb begin
+    for (int p = 0; p < 32; p++) begin
+      last_keep[p] = section_bytes[4:0] == 5'd0 || p < section_bytes[4:0];
+    end
+  end
+
+  assign stored_data = section ? {in_data[255:31], words_less_one} : in_data;
+  assign stored_keep = section ? last_keep : in_keep;
+  assign stored_last = section ? words_less_one == 31'd0 : in_last;
+  assign stored_double = words_less_one == 31'd1;
+
+  // Buffer pointers
+  logic [3:0] write_pointer;
+  logic [3:0] read_pointer;
+  logic [4:0] count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= 4'd0;
+      read_pointer <= 4'd0;
+      count <= 5'd0;
+    end else begin
+      if (in_valid) begin
+        write_pointer <= write_pointer + 4'd1;
+      end
+      if (item_pop) begin
+        read_pointer <= read_pointer + 4'd1;
+      end
+      count <= count + 5'(in_valid) - 5'(item_pop);
+    end
+  end
+
+  // Buffer rows
+  logic [291:0] row [Depth];
+
+  for (genvar r = 0; r < Depth; r++) begin : g_row
+    logic         row_clk;
+    logic [291:0] stored;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (in_valid && write_pointer == 4'(r)),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .gclk    (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      stored <= {stored_double, stored_last, stored_keep, stored_data, in_kind};
+    end
+
+    assign row[r] = stored;
+  end
+
+  // Oldest item
+  assign item_valid = count != 5'd0;
+  assign {item_double, item_last, item_keep, item_data, item_kind} = row[read_pointer];
+
+  // Credits to the search partition
+  logic [4:0] credits_owed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credits_owed <= 5'(Depth);
+      credit_ofs <= 1'b0;
+    end else begin
+      credit_ofs <= item_pop || credits_owed != 5'd0;
+      if (credits_owed != 5'd0 && !item_pop) begin
+        credits_owed <= credits_owed - 5'd1;
+      end
+    end
+  end
+
+  // Sixteen items at most are in flight from the search partition
+  always_ff @(posedge clk) begin
+    if (rst_n && in_valid) begin
+      assert (count != 5'(Depth));
+    end
+  end
+
+endmodule

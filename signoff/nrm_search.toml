@@ -1,0 +1,28 @@
+include = "signoff/nrm_search.limits.toml"
+design = "designs/nrm_search.json"
+
+[files]
+synth = "build/nrm_search/1_synth.v"
+odb = "build/nrm_search/6_final.odb"
+gds = "build/nrm_search/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/nrm_search.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/nrm_search.shift.sdc"]
+
+# Scan chains are stitched by the flow after placement.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chained by the flow after synthesis"
