@@ -43,7 +43,7 @@
       "rtl/nrm_search.sv",
       "rtl/top_*.sv",
       "rtl/nrm_top.sv",
-      "tb/*.sv"
+      "tb/nrm_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -52,7 +52,15 @@
     "seconds": 40,
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=stalls +seed=3",
+      "+test=resets +seed=4",
+      "+test=steps +transfer=mode +seed=5",
+      "+test=steps +transfer=counter +seed=7",
+      "+test=ring +seed=6",
+      "+test=overlap",
+      "+test=gather"
     ]
   },
   "spec": "doc/spec.rst",

@@ -43,7 +43,7 @@
   "bench": {
     "top": "nrm_tb",
     "files": [
-      "tb/*.sv"
+      "tb/nrm_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -51,7 +51,15 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=stalls +seed=3",
+      "+test=resets +seed=4",
+      "+test=steps +transfer=mode +seed=5",
+      "+test=steps +transfer=counter +seed=7",
+      "+test=ring +seed=6",
+      "+test=overlap",
+      "+test=gather"
     ]
   },
   "spec": "doc/spec.rst",

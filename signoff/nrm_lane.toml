@@ -8,6 +8,12 @@ gds = "build/nrm_lane/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[power]
+workload = "test=workload"
+from_ns = "stream_start_ns"
+to_ns = "stream_end_ns"
 
 [[mode]]
 name = "func"

@@ -8,9 +8,16 @@ gds = "build/nrm_search/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[power]
+workload = "test=workload"
+from_ns = "stream_start_ns"
+to_ns = "stream_end_ns"
 
 [[mode]]
 name = "func"
