@@ -192,8 +192,9 @@ Control ring
 The ring is a chain of six nodes clocked by ``ring_clk``: the top's node (node 0), the search
 partition's (node 1) and the lanes' (nodes 2 to 5, lane ``k`` as node ``k + 2``). A frame enters at
 ``ring_in``, passes every node in that order, and leaves at ``ring_out``. The controller sends one
-frame at a time and waits for it to come back before it sends the next. A frame sent before the
-last one has returned may be lost.
+frame at a time and waits for it to come back before it sends the next. A node that holds a counter
+read drops every frame that reaches it meanwhile, so a frame sent before the last one has returned
+may be lost.
 
 .. list-table:: Ring frame
    :header-rows: 1
@@ -216,16 +217,17 @@ last one has returned may be lost.
      - 1 write, 0 read.
    * - 40
      - ``done``
-     - Sent as 0. Set by the node that served the frame.
+     - Sent as 0. Set by the node that served the frame. A write returns with its own ``data`` and
+       ``done = 1``.
    * - 41
      - ``fault``
-     - Sent as 0. Set with ``done`` when a counter read met a core that was in reset; ``data`` is then
-       0.
+     - Sent as 0. Set with ``done`` when a counter read met a core that was in reset. ``data`` is
+       then 0.
 
-A frame returns within 16 ``ring_clk`` cycles when it reads no counter. A counter read adds a
-request and acknowledge with the core, at most 6 ``ring_clk`` cycles while ``clk`` runs at speed.
-A frame for a node number above 5 returns with ``done = 0``. Ring frames are ignored, and
-``ring_out_valid`` is low, while the ring is in reset.
+A frame returns within 16 ``ring_clk`` cycles when it reads no counter. A counter read returns
+within 22 ``ring_clk`` cycles while ``clk`` runs at speed, also when it meets a core reset. A frame
+for a node number above 5 returns with ``done = 0``. While the ring is in reset, frames are ignored
+and ``ring_out_valid`` is low (see Resets).
 
 .. list-table:: Registers of every node
    :header-rows: 1
@@ -243,7 +245,7 @@ A frame for a node number above 5 returns with ``done = 0``. Ring frames are ign
      - ``STATUS``
      - read
      - Bit 0: the core is in reset, as seen through a synchronizer. Bit 1 (node 0 only): a mode
-       transfer to the core is in progress. Other bits 0.
+       transfer to the core is pending or not yet complete. Other bits 0.
    * - 2
      - ``MODE``
      - read and write
@@ -263,7 +265,7 @@ A frame for a node number above 5 returns with ``done = 0``. Ring frames are ign
    * - 6 to 15
      - reserved
      - read
-     - Read 0; writes are ignored. ``done`` is set.
+     - Read 0, and writes are ignored. ``done`` is set.
 
 .. list-table:: MODE (node 0, address 2)
    :header-rows: 1
@@ -280,8 +282,10 @@ A frame for a node number above 5 returns with ``done = 0``. Ring frames are ign
    * - 2
      - ``ingress_enable``
      - 1
-     - 0 holds the next header at the ingress (``s_axis_tready`` low) until it is set again. A chunk
-       already accepted completes.
+     - 0 holds the next header at the ingress until it is set again. A chunk already accepted
+       completes. The input register slice can still take up to two beats (the next header and the
+       beat after it) before ``s_axis_tready`` falls, but no header is decoded until the bit is set
+       again.
    * - 31:3
      - reserved
      - 0
@@ -298,16 +302,21 @@ A frame for a node number above 5 returns with ``done = 0``. Ring frames are ign
    * - 0 (top)
      - Chunks completed.
      - Output beats.
-     - Cycles from the first lane request of the last chunk that had one to its first output beat
-       that came from the lanes, counted inclusively (12 without contention).
+     - Cycles from the first lane request (``req_valid`` of the search partition) that follows at
+       least 8 cycles without one, to the first output beat that came from the lanes after it,
+       both counted (12 without contention). Holds the last completed count.
    * - 1 (search)
-     - Chunks taken by the search engine.
+     - Chunks taken by the search partition, including those with no output.
      - Lane requests issued.
-     - Cycles from taking the last run-end lookup to knowing its first run (at most 15).
+     - Cycles from taking the last run-end lookup to knowing its first run (at most 15). A chunk
+       with ``length = 0`` does no lookup and leaves it unchanged.
    * - 2 to 5 (lanes)
      - Rows read.
      - Pieces sent to the merge.
      - Rows written.
+
+Every lane request reads one row and sends one piece. With the block idle, a lane's ``COUNT0``
+equals its ``COUNT1``, and the four lanes' ``COUNT1`` add up to the search node's ``COUNT1``.
 
 Mode changes
 ~~~~~~~~~~~~
@@ -347,9 +356,9 @@ reset synchronously.
      - What it does
    * - ``rst_n`` alone
      - 40 ``clk`` cycles and 5 ``ring_clk`` cycles, with both clocks running
-     - Abandons every chunk in flight at both streams. ``s_axis_tready`` and ``m_axis_tvalid`` fall
-       within 3 ``clk`` cycles of the fall of ``rst_n`` and stay low. The first beat after reset
-       is a header. Counters clear. ``MODE`` is kept.
+     - Abandons every chunk in flight at both streams. ``s_axis_tready`` and ``m_axis_tvalid`` are
+       low from the fourth rising edge of ``clk`` after ``rst_n`` falls, and stay low. The first
+       beat after reset is a header. Counters clear. ``MODE`` is kept.
    * - ``ring_rst_n`` alone
      - 5 ``ring_clk`` cycles
      - Clears the ring nodes and any frame in flight, and returns ``MODE`` to its reset value. The
@@ -358,10 +367,17 @@ reset synchronously.
      - the longer of the two
      - As both of the above.
 
-The core's reset ends when ``s_axis_tready`` rises. That happens within 24 ``clk`` cycles of the
-rise of ``rst_n``, once the ring is out of reset and the mode transfer is complete. The ring's reset
-ends 4 ``ring_clk`` cycles after ``ring_rst_n`` rises. A frame sent from that cycle on is served,
-and one sent earlier is ignored.
+The core's reset ends when ``s_axis_tready`` rises, once the ring is out of reset and the mode
+transfer is complete. That happens by the 25th rising edge of ``clk`` after ``rst_n`` rises. When
+``ring_rst_n`` was low as well, the bound is 12 ``ring_clk`` cycles plus 25 ``clk`` cycles after the
+later of the two rises.
+
+A frame sampled at ``ring_in`` on the fifth rising edge of ``ring_clk`` after ``ring_rst_n`` rises,
+or later, is served, and one sampled on the fourth or earlier is ignored. ``ring_out_valid`` is low
+from the sixth rising edge after ``ring_rst_n`` falls until at least the fifth edge after it rises.
+
+Edges are counted from the first rising edge of the clock after the pin changes. A pin that
+changes within a setup time of that edge can be seen one edge later.
 
 The derivation of these lengths is in the specification, section "Resets".
 
@@ -473,6 +489,8 @@ number of boundaries with ``b <= o`` and ``pos = vbyte + j*w + (o mod w)``. With
 the byte is source byte ``pos`` if ``pos < 32``; with ``second = 1`` it is source byte ``pos - 32``
 if ``32 <= pos < 64``. Otherwise its mask bit is 0. ``word_rot = 0``.
 
+Piece bytes whose mask bit is 0 are sent as 0, for both kinds of request.
+
 Where requests and pieces meet
 ------------------------------
 
@@ -493,6 +511,8 @@ Where requests and pieces meet
      - Either value applies to the chunk, never a mix (see Mode changes).
    * - A counter read and a core reset
      - A held snapshot or a fault reply (see Counter reads and resets).
+   * - A ring frame and a counter read held at the same node
+     - The frame is lost. The controller sends one frame at a time (see Control ring).
    * - Index load and search on one index bank
      - Cannot happen. A chunk is loaded only into a bank and lane half that no chunk in progress
        uses, and both are freed when that chunk's last output beat has left.

@@ -42,8 +42,8 @@ Storage
      - Use
    * - Lane bank
      - 4 x 256x64 in each lane, one 256-bit row at each address
-     - Values or child data. Two halves of 128 rows. A chunk with at most 512 data words takes a
-       free half; a larger one waits for the whole bank.
+     - Values or child data. Two halves of 128 rows. A chunk with at most 512 data words takes
+       half 0 when it is free and half 1 otherwise. A larger one waits for the whole bank.
    * - Index bank A
      - 2 x 256x64 side by side, one 128-bit row (four run ends) at each address
      - Run ends only. Row ``r`` holds run ends ``4r`` to ``4r + 3``; macro A0 has the first two,
@@ -54,19 +54,21 @@ Storage
        Run ends: row ``r`` (run ends ``4r`` to ``4r + 3``) is in macro ``B(r mod 2)`` at address
        ``r / 2``.
 
-A list view always goes to bank B. A run-end chunk goes to bank A when it is free, and otherwise
-to bank B. One index beat holds eight run ends, two rows. Bank B writes both rows in one cycle,
-into its two macros, but bank A needs two cycles for them. The loader's credits therefore slow the
-ingress to half rate while it loads bank A, and to full rate for bank B. One beat of pairs is half
-a row of bank B and is written in one cycle.
+A list view always goes to bank B. A run-end chunk goes to bank A when it is free, and otherwise to
+bank B. Every chunk takes an index bank and a lane half, even one whose sections are empty, and
+holds them until it is complete. One index beat holds eight run ends, two rows. Bank B writes both
+rows in one cycle, into its two macros, but bank A needs two cycles for them. The loader's credits
+therefore slow the ingress to half rate while it loads bank A, and to full rate for bank B. One beat
+of pairs is half a row of bank B and is written in one cycle.
 
-The macros are single-port. The index bank that a chunk loads into is never the one that the
-search engine reads, so the search partition's write buffers only smooth bank A's half rate. In a
+The macros are single-port. The index bank that a chunk loads into is never the one that the search
+engine reads. Loader items pass an input register into a write buffer of three entries, and the
+input register holds its item while the buffer is full, which the four loader credits allow. In a
 lane, the gather reads of the current chunk and the data writes of the next one share the macros.
-Reads go first, and writes wait in a four-row write buffer. A lane returns a write credit only once
-the row is in the SRAM. The ingress sends the loader a "data done" item for a chunk once all of its
-data writes have returned their credits, and the search partition sends no gather request for a
-chunk before that item.
+Reads go first, and writes wait in a four-row write buffer. A read never takes data from that
+buffer. A lane returns a write credit only once the row is in the SRAM. The ingress sends the loader
+a "data done" item for a chunk once all of its data writes have returned their credits, and the
+search partition sends no gather request for a chunk before that item.
 
 Ingress
 -------
@@ -74,11 +76,13 @@ Ingress
 The ingress has an input register slice, a header decoder, the section router, the lane write
 distributor and the search loader. It keeps two resource flags for the index banks and two for
 the lane halves, and a queue of the resources held by each chunk in the block, oldest first. It
-holds a header (``s_axis_tready`` low) until ``MODE.ingress_enable`` is set and the chunk's bank
-and half are free. It then copies ``MODE`` into the chunk's descriptor.
+decodes a header only when ``MODE.ingress_enable`` is set, the chunk's bank and half are free and
+it holds a loader credit. It then copies ``MODE`` into the chunk's descriptor. The input register
+slice has a main and a skid register, so while a header waits the slice still takes the beat
+after it, and ``s_axis_tready`` falls once both are full.
 
-The descriptor is the header with these fields added in its reserved bits, and it goes to the
-search partition as loader item 1:
+The descriptor is the header as received, with these fields written over its reserved bits, and
+it goes to the search partition as loader item 1:
 
 .. list-table::
    :header-rows: 1
@@ -97,18 +101,27 @@ search partition as loader item 1:
      - ``list_format``
      - Copy of ``MODE.list_format``.
 
-Index beats follow as loader items 0, and the data beats go to the lanes. Each lane takes one write
-in every fourth data beat, and has four write credits, which cover its round trip of about five
-cycles. Once the last data beat's credit is back from every lane, the ingress sends loader item 2
-(data done), and only then decodes the next header. The merge tells the ingress when a chunk's
+Index beats follow as loader items 0, and the data beats go to the lanes. One 256-bit beat
+register drives ``load_data`` and the ``wr_data`` of every lane, and one ``wr_row`` is shared by
+the lanes, because each beat goes to exactly one of them. Each lane takes one write in every fourth
+data beat, and has four write credits, which cover its round trip of about five cycles. Once all
+four lanes hold all four of their write credits again, the ingress sends loader item 2 (data done).
+Meanwhile it may already decode the next header and pass on its index beats, but the data-done
+item goes out ahead of any later loader item. The next chunk's data beats wait for it, because the
+returned credits cannot tell two chunks' writes apart. For the same reason a chunk without data
+words, which ends with its own data-done item right after its last index beat, waits for the
+previous one. The merge tells the ingress when a chunk's
 last output beat has left, and the ingress frees that chunk's bank and half.
 
 Search engine
 -------------
 
-A run-end lookup finds the first run of the slice: the smallest ``i`` with
-``run_end[i] > offset``. The engine takes a chunk once its index section is written and the
-previous chunk has issued its last request. It then searches by successive approximation over the
+A run-end lookup finds the first run of the slice: the smallest ``i`` with ``run_end[i] > offset``.
+The search partition takes the chunk at the head of its queue once its index section is written and
+the previous chunk has issued its last request and sent its last item. A list view that has a child
+section to emit also waits for its data-done item, because its offsets would otherwise leave ahead
+of child words that cannot yet be gathered. A run-end chunk does not wait for it, so its lookup
+overlaps the end of the data load. The engine then searches by successive approximation over the
 rows, one bit of the row number in each of eight steps, and reads the row it found once more.
 
 Each step is one cycle. It starts at the macro's clock pin, goes through the macro read of one
@@ -123,7 +136,8 @@ read of row ``r`` and its four compares give ``i``.
 
 The lookup takes 10 cycles from taking the chunk to knowing ``i``: one to start, eight steps and
 the final read. The limit is 15 cycles. The search node's ``LATENCY`` register reports the last
-lookup's count, and an assertion in the search engine checks it.
+lookup's count, and an assertion in the search engine checks it. A run-end chunk with
+``length = 0`` does no lookup. It gives only its end item, and ``LATENCY`` keeps its value.
 
 Run walker
 ----------
@@ -131,11 +145,13 @@ Run walker
 The walker turns the runs of the slice into requests, one output word at a time. Output word
 ``k`` covers the logical indices from ``offset + k*E`` to ``offset + k*E + E - 1`` with ``E = 32 /
 w``, clipped to the slice. The walker keeps a window of the next eight run ends, refilled by
-reading one row a cycle, and a current position inside the word.
+reading one row a cycle, and a current position inside the word. It sends no request before the
+chunk's data-done item.
 
-In each cycle it looks at the next four run ends. Those that fall inside the rest of the word are
-boundaries, and the word's bytes between them take the values of consecutive runs ``v0`` to
-``v0 + 4`` at most. If four boundaries fall inside, the step stops at the fourth, and the word
+In each cycle it compares the next five run ends with the end of the word. Those that fall inside
+the rest of the word are boundaries, and the word's bytes between them take the values of
+consecutive runs ``v0`` to ``v0 + 4`` at most. A word with four boundaries or fewer is done in one
+step. If the fifth run end also falls inside, the step stops at the fourth boundary and the word
 takes another step. With runs of at least 8 bytes no word holds more than four boundaries, so
 every word takes exactly one step, and output runs at 32 bytes a cycle. The window then moves on by
 the number of runs that ended.
@@ -158,18 +174,30 @@ kind 0 with their ``keep`` and ``last`` bits. The last offset is the child secti
 the scanner knows it, and whether the child section is empty, when it forms the last offsets word.
 
 The second pass reads the pairs again and recomputes the same prefix sum, which gives each list's
-destination byte ``O_j * w`` in the child section. For each list it issues the requests for the
-data words that the list touches, at most two a cycle and at most one to each lane. For a list
+destination byte ``O_j * w`` in the child section. It takes one list a cycle and issues the
+requests for the data words that the list touches, up to four a cycle with at most one to each
+lane. A list that touches more than four data words takes one cycle for each four. For a list
 with source byte ``s``, destination byte ``d`` and data word ``W``, the request has ``rot = (d -
 s) mod 32``, the list's bytes of that word as ``src_lo`` and ``src_hi``, and ``tag`` the output word
 of byte ``32W + d - s``, floored. One data word then feeds at most two output words, and a lane
-sends it as one piece. Lists of at least 32 bytes touch at most two data words for each 32 bytes
-after the first, so the scanner issues one list a cycle or better.
+sends it as one piece. Destination bytes are kept modulo 2^14, which is exact for the tag (modulo
+512 words of 32 bytes) and for the rotation. When the first data word of the section starts at a
+source byte above ``d``, its tag is one below the section's first output word, and the piece has
+no bytes for that word (see Merge).
 
 The second pass starts while the first is finishing, so that child data follows the last offsets
 word without a gap. The merge holds up to 16 offsets words, so the first pass can run ahead of the
-egress, and the second pass starts once the first has read its last row. With an offsets section
-of at least 16 words and the egress ready, there is no idle cycle between the sections.
+egress. The second pass starts once the first has at most 10 row reads left. When the mode emits no
+offsets (``list_format = 1``), the first pass still runs to find the child section's length, and the
+second pass starts with its last read instead, because its first piece would otherwise wait in the
+merge for the lane section item and miss the 12-cycle gather latency. The first two rows of the
+slice are taken from the first pass's reads as they go by, and the second pass reads further rows
+itself once the first pass has finished reading. With an offsets section of at least 16 words and
+the egress ready, there is no idle cycle between the sections.
+
+When the mode emits offsets only, the second pass does not run. When the child section turns out
+empty, the second pass stops as soon as the first pass has formed its last word. The chunk then
+completes with its end item.
 
 Output items
 ------------
@@ -188,19 +216,22 @@ modulo 512 as their tag. Both the search partition and the merge count it the sa
    * - 0
      - Offsets word
      - ``ofs_data``, ``ofs_keep``, ``ofs_last``. The merge sends it as the next output word, with
-       ``tuser = 1``.
+       ``tuser = 1``. ``ofs_last`` is set only on the last offsets word, and only when no child
+       section follows.
    * - 1
      - Lane section
      - ``ofs_data[35:0]`` is the section's byte count ``B`` (not 0), ``ofs_data[41:40]`` its
        ``tuser`` (0 values, 2 child data). The next ``ceil(B / 32)`` output words come from the
-       lanes. The last one has ``tkeep`` for ``B mod 32`` bytes and carries ``tlast``.
+       lanes. The last one has ``tkeep`` for ``B mod 32`` bytes and always carries ``tlast``.
    * - 2
      - End of chunk
-     - The merge reports the chunk complete to the ingress once every earlier word has left.
+     - The merge reports the chunk complete to the ingress (see Merge). Kind 3 is treated the
+       same way.
 
-A run-end chunk gives a lane section (if ``length > 0``) and an end item. A list view gives its
-offsets words, then a lane section for the child data if it is not empty and the mode asks for it,
-then an end item.
+A run-end chunk gives a lane section (if ``length > 0``) and an end item, both sent as soon as the
+chunk is taken. A list view gives its offsets words, then a lane section for the child data if it
+is not empty and the mode asks for it, then an end item. The lane section and the end item follow
+right after the last offsets word, in the next cycles that hold an item credit.
 
 Lane
 ----
@@ -209,14 +240,16 @@ A lane has its bank of four macros, the replicator and aligner, the gather queue
 ``GATHER_DEPTH`` (16) entries, its ring node and its write buffer. The queue sits after the aligner
 and is bypassed when empty. A lane returns a request credit each time a piece leaves it, and the
 search partition never has more requests outstanding at a lane than the lane has queue entries,
-so the lane never stalls a read.
+so the lane never stalls a read. Piece bytes outside the mask are sent as 0, because the merge ORs
+pieces together.
 
 Child gather pipeline
 ---------------------
 
 A child gather takes exactly 12 cycles from request to merged word when nothing contends. The
 request is in the search partition's request register in cycle 1, and the word is in the egress
-register in cycle 12. The top's ``LATENCY`` register reports this count for the last chunk.
+register in cycle 12. The top's ``LATENCY`` register measures this count (see the interface,
+section "Control ring").
 
 .. list-table::
    :header-rows: 1
@@ -275,6 +308,15 @@ next word to leave. A piece's bytes with ``p >= rot`` go to word ``tag`` and the
 one cycle. A word leaves once every byte that its ``tkeep`` needs has arrived. It is then cleared,
 and the window moves on by one word.
 
+A piece is taken as soon as every word that it has bytes for is open. A piece with no bytes for
+word ``tag`` waits only for word ``tag + 1``, which covers the first piece of a child section whose
+tag is one below the section's first word.
+
+The end item at the head of the item buffer completes the chunk once the merge output register and
+the egress register slice are both empty. The merge then reports the chunk complete to the
+ingress, which frees its bank and half. Because of this wait, two or three idle cycles separate the
+last beat of one chunk from the first beat of the next.
+
 Every lane delivers its pieces in order of their tags, because the search partition issues requests
 in order. The oldest open word therefore always gets its pieces, and the window cannot deadlock.
 Tags are 9 bits wide. The newest issued word is at most about 110 words ahead of the oldest open
@@ -284,7 +326,9 @@ Credit loops
 ------------
 
 Flow control across a partition edge is by credits, never by a combinational ready. Every loop is
-sized for its round trip, so that one piece, row or item can move every cycle.
+sized for its round trip, so that one piece, row or item can move every cycle. The search
+partition's request and item ports, the lane's word port and the ingress's loader port spend a
+returning credit in the cycle it arrives, which takes one cycle off their round trips.
 
 .. list-table::
    :header-rows: 1
@@ -321,19 +365,28 @@ Control ring and modes
 The ring runs on ``ring_clk``. Each node registers the frame, serves it if the frame names the
 node, and passes it on. The top re-registers the frame before ``ring_out``.
 
-``MODE`` lives in node 0 in the ring domain. The node keeps a shadow copy that changes only when no
-transfer is in progress, and passes it to the core with a four-phase request and acknowledge: the
-request is synchronized into ``clk``, the core copies the shadow and raises the acknowledge, which
-is synchronized back, and the node lowers the request. The core copies only while the shadow is
-stable, so it never sees a half-changed field. A ring reset sets the shadow to the reset values and
-starts a transfer. A core reset, seen through a synchronizer, also starts one, so the core gets the
-current value back after its own reset. The core stays in reset until that transfer is complete.
+``MODE`` lives in node 0 in the ring domain. The node keeps the register and a separate shadow
+copy. The shadow is loaded from the register when a transfer starts and is passed to the core with
+a four-phase request and acknowledge: the request is synchronized into ``clk``, the core copies the
+shadow and raises the acknowledge, which is synchronized back, and the node lowers the request. The
+core copies only while the shadow is stable, so it never sees a half-changed field. A write to
+``MODE`` marks a transfer pending, and it starts once the previous handshake has finished.
 
-Counters live in the core. A counter read raises a request to the core, which copies the counter
-into a snapshot and raises the acknowledge. The node returns the snapshot and lowers the request,
-and the core lowers the acknowledge. The snapshot and acknowledge are held by the request, not by
-the core reset, so a reset cannot tear a value that the ring is taking. While the node sees the core
-in reset it answers a counter read at once with ``fault = 1``.
+The shadow has no reset, because a ring reset must not change it under a copy in progress. A ring
+reset returns the register to its reset value and marks a transfer pending, which loads that value
+into the shadow. The rising edge of the synchronized core-in-reset status also marks a transfer
+pending, so the core gets the current value back after its own reset. The core stays in reset
+until it has taken that value. ``STATUS`` bit 1 is set from the moment a transfer is marked
+pending until the node sees the core's acknowledge fall.
+
+Counters live in the core. A counter read is held in the node while it raises a request to the
+core, which copies the counter into a snapshot and raises the acknowledge. The node returns the
+snapshot and lowers the request, and the core lowers the acknowledge. The snapshot and acknowledge
+have no reset and follow the request alone, so a reset cannot tear a value that the ring is
+taking. While the node sees the core in reset it answers a counter read at once with
+``fault = 1``, and a held read that meets a core reset is answered the same way. A request
+abandoned by such a fault stays up until it is acknowledged, so a later read never takes the
+acknowledge of an older one. Frames that reach a node while it holds a counter read are dropped.
 
 Resets
 ------
@@ -341,8 +394,16 @@ Resets
 ASAP7's scan flops have no reset pin, so every register is reset synchronously. Each reset is
 synchronized in its own domain in the top by two flops, and sent to the partitions as a registered
 synchronous reset, replicated so that each partition gets its own copy, and registered once more at
-each partition's input. The clock-gate wrapper ORs its domain's reset into the enable, so gated
-registers see clock edges during reset.
+each partition's input. The top's own units register their copy once more in the same way, so
+every core unit leaves reset on the same edge. This matters because each receiver sends its
+initial credits right after reset, and a sender still in reset would lose them. The clock-gate
+wrapper ORs its domain's reset into the enable, so gated registers see clock edges during reset.
+
+The core's reset copies are also held low until the mode transfer has completed. The mode capture
+and the core-in-reset status sent to the ring nodes use the synchronized ``rst_n`` alone, because
+the transfer that releases the core depends on them. ``s_axis_tready`` and ``m_axis_tvalid`` are
+cleared straight from the synchronized ``rst_n``, two edges before the reset reaches the other
+registers, to meet the fall time given in the interface, section "Resets".
 
 A core reset must be seen by the core and by node 0, which samples it through a two-flop
 synchronizer on ``ring_clk``. The core needs 2 cycles of synchronizer, 2 of reset pipeline and one
@@ -355,7 +416,9 @@ synchronizer, 2 of reset pipeline and one of reset, so 5 ``ring_clk`` cycles.
 
 After ``rst_n`` rises the core waits for the mode transfer, which is already requested, so it takes
 2 synchronizer cycles and 2 more to copy and release. With the reset pipeline that is about 10
-``clk`` cycles. The interface gives 24.
+``clk`` cycles. The interface gives 25, which leaves room for a handshake that the reset met half
+done. When the ring was reset as well, the transfer of the reset value starts only once the ring
+is out of reset, which adds up to 12 ``ring_clk`` cycles.
 
 Clocks and test
 ---------------

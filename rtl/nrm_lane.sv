@@ -5,7 +5,7 @@
 // write credits one pulse a cycle.
 
 module nrm_lane #(
-  parameter int GATHER_DEPTH = 16
+  parameter int GATHER_DEPTH = 9
 ) (
   input  logic         clk,
   input  logic         ring_clk,

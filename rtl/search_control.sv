@@ -8,6 +8,7 @@ module search_control (
   input  logic         rst_n,
   input  logic         head_valid,
   input  logic         head_indexed,
+  input  logic         head_data_done,
   input  logic         head_encoding,
   input  logic [1:0]   head_width,
   input  logic [31:0]  head_length,
@@ -59,7 +60,9 @@ module search_control (
   logic [8:0]  offsets_words;
   logic        has_child;
 
-  assign take = !busy && head_valid && head_indexed;
+  // A list view with child data is taken only once its data is written. Its offsets would
+  // otherwise leave ahead of child words that cannot yet be gathered, with a gap between them.
+  assign take = !busy && head_valid && head_indexed && (head_data_done || !head_encoding || !has_child);
   assign lookup_start = take && !head_encoding && head_length != 32'd0;
   assign list_start = take && head_encoding;
   assign emit_offsets = head_format != 2'd1;
@@ -82,7 +85,8 @@ module search_control (
   logic item_send;
   logic offsets_send;
 
-  assign ofs_ready = ofs_credits != 5'd0;
+  // A returning credit is spent in the cycle it arrives, which takes a cycle off the loop
+  assign ofs_ready = ofs_credits != 5'd0 || credit_ofs;
   assign offsets_credit_ready = ofs_ready;
   assign item_send = items_open && (section_due || end_due) && ofs_ready;
   assign offsets_send = scanning && word_valid && emit_offsets;

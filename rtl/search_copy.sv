@@ -14,7 +14,6 @@ module search_copy (
   input  logic [1:0]   width,
   input  logic [1:0]   half,
   input  logic [8:0]   first_tag,
-  input  logic         data_done,
   input  logic [3:0]   lane_ready,
   input  logic [511:0] pair_row,
   input  logic         shared_row,
@@ -175,7 +174,7 @@ module search_copy (
     assign request_src_hi[6*l +: 6] = last_group && slot[l] == words_after[1:0] ? source_hi : 6'd32;
   end
 
-  assign fire = list_valid && go && data_done && (needed & ~lane_ready) == 4'd0;
+  assign fire = list_valid && go && (needed & ~lane_ready) == 4'd0;
   assign accept = !list_valid || (fire && last_group);
   assign request_valid = fire ? needed : 4'd0;
   assign request_rot = rotation;

@@ -58,7 +58,8 @@ module search_issue (
       end
     end
 
-    assign lane_ready[l] = credits != 5'd0;
+    // A returning credit is spent in the cycle it arrives, which takes a cycle off the loop
+    assign lane_ready[l] = credits != 5'd0 || credit[l];
 
     // Request register
     always_ff @(posedge clk) begin
@@ -93,7 +94,7 @@ module search_issue (
     // A lane never takes more requests than it has credits for
     always_ff @(posedge clk) begin
       if (rst_n && used) begin
-        assert (credits != 5'd0);
+        assert (credits != 5'd0 || credit[l]);
       end
     end
   end

@@ -112,6 +112,7 @@ module search_loader (
   logic        head;
   logic        tail;
   logic        new_entry;
+  logic        done_entry;
 
   assign new_entry = queue_valid[head] ? !head : head;
 
@@ -184,6 +185,7 @@ module search_loader (
     if (!rst_n) begin
       head <= 1'b0;
       tail <= 1'b0;
+      done_entry <= 1'b0;
       beat <= 9'd0;
       beats_needed <= 10'd0;
       for (int e = 0; e < 2; e++) begin
@@ -211,7 +213,8 @@ module search_loader (
         end
       end
       if (data_done) begin
-        queue_data_done[tail] <= 1'b1;
+        queue_data_done[done_entry] <= 1'b1;
+        done_entry <= !done_entry;
       end
     end
   end

@@ -30,7 +30,9 @@ module search_offsets (
 );
 
   // The second pass may start once this many reads are left, so that its first child words reach
-  // the egress right behind the last offsets word.
+  // the egress right behind the last offsets word. Without offsets words it starts with the last
+  // read instead, because its first word would otherwise wait in the merge for the lane section
+  // item and miss the 12-cycle gather latency.
   localparam int LeadReads = 10;
 
   // Reads, one more than the words
@@ -53,11 +55,11 @@ module search_offsets (
       reads_left <= 9'(length[11:3]) + 9'd2;
       reads_done <= 9'd0;
       issue_left <= length;
-      near_end <= 9'(length[11:3]) + 9'd2 <= 9'(LeadReads);
+      near_end <= emit && 9'(length[11:3]) + 9'd2 <= 9'(LeadReads);
     end else if (read_enable) begin
       reads_left <= reads_left - 9'd1;
       reads_done <= reads_done + 9'd1;
-      near_end <= reads_left <= 9'(LeadReads + 1);
+      near_end <= emit ? reads_left <= 9'(LeadReads + 1) : reads_left == 9'd1;
       if (reads_done != 9'd0) begin
         issue_left <= issue_left - 12'd8;
       end

@@ -1,8 +1,9 @@
 // Ingress of chunks. A header is held until MODE allows it and its index bank and lane half are
 // free. It then goes to the search partition as the descriptor, the index beats follow as loader
 // items, and data word d goes to lane d mod 4. Once every lane has returned all of its write
-// credits the data-done item is sent, and only then is the next header decoded. Resources are
-// freed in order by the merge's chunk-complete pulses.
+// credits the data-done item is sent, ahead of any loader item of the next chunk, whose header
+// and index beats may already be on their way. Resources are freed in order by the merge's
+// chunk-complete pulses.
 
 module top_ingress (
   input  logic              clk,
@@ -32,8 +33,7 @@ module top_ingress (
   typedef enum logic [1:0] {
     Header = 2'd0,
     Index  = 2'd1,
-    Data   = 2'd2,
-    Finish = 2'd3
+    Data   = 2'd2
   } phase_t;
 
   // Local reset and input registers
@@ -137,19 +137,30 @@ module top_ingress (
   logic        take_header;
   logic        take_index;
   logic        take_data;
+  logic        done_due;
   logic        send_done;
+  logic        header_ends;
+  logic        index_ends;
   logic [1:0]  lane;
 
   assign lane = data_number[1:0];
-  assign load_ready = load_credits != 3'd0;
+  // A returning load credit is spent in the cycle it is seen. That keeps the loop at four
+  // cycles, which its four credits cover at full rate.
+  assign load_ready = load_credits != 3'd0 || credit_load_seen;
   assign write_ready = write_credits[lane] != 3'd0;
   assign writes_back = write_credits[0] == 3'd4 && write_credits[1] == 3'd4
                        && write_credits[2] == 3'd4 && write_credits[3] == 3'd4;
 
-  assign take_header = main_valid && phase == Header && ingress_enable && bank_free && half_free && load_ready;
-  assign take_index = main_valid && phase == Index && load_ready;
-  assign take_data = main_valid && phase == Data && write_ready;
-  assign send_done = phase == Finish && writes_back && load_ready;
+  // The data-done item of the last chunk goes first on the loader port. The next chunk's data
+  // waits for it, because the writes-back test cannot tell two chunks' writes apart, and so does
+  // a chunk without data that would need its own data-done item.
+  assign header_ends = index_beats == 11'd0 && data_words == 11'd0;
+  assign index_ends = index_left == 11'd1 && data_left == 11'd0;
+  assign send_done = done_due && writes_back && load_ready;
+  assign take_header = main_valid && phase == Header && ingress_enable && bank_free && half_free && load_ready
+                       && !send_done && !(done_due && header_ends);
+  assign take_index = main_valid && phase == Index && load_ready && !send_done && !(done_due && index_ends);
+  assign take_data = main_valid && phase == Data && write_ready && !done_due;
   assign advance = take_header || take_index || take_data;
 
   always_ff @(posedge clk) begin
@@ -159,7 +170,11 @@ module top_ingress (
       data_left <= 11'd0;
       data_number <= 11'd0;
       upper_half <= 1'b0;
+      done_due <= 1'b0;
     end else begin
+      if (send_done) begin
+        done_due <= 1'b0;
+      end
       case (phase)
         Header: begin
           if (take_header) begin
@@ -172,7 +187,7 @@ module top_ingress (
             end else if (data_words != 11'd0) begin
               phase <= Data;
             end else begin
-              phase <= Finish;
+              done_due <= 1'b1;
             end
           end
         end
@@ -183,7 +198,8 @@ module top_ingress (
               if (data_left != 11'd0) begin
                 phase <= Data;
               end else begin
-                phase <= Finish;
+                phase <= Header;
+                done_due <= 1'b1;
               end
             end
           end
@@ -193,14 +209,13 @@ module top_ingress (
             data_left <= data_left - 11'd1;
             data_number <= data_number + 11'd1;
             if (data_left == 11'd1) begin
-              phase <= Finish;
+              phase <= Header;
+              done_due <= 1'b1;
             end
           end
         end
-        Finish: begin
-          if (send_done) begin
-            phase <= Header;
-          end
+        default: begin
+          phase <= Header;
         end
       endcase
     end

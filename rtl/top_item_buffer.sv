@@ -1,5 +1,5 @@
 // Merge item buffer. Items from the search partition pass an input register and wait in one of
-// sixteen rows, oldest first. A lane section item is rewritten on the way in, so that the merge
+// nine rows, oldest first. A lane section item is rewritten on the way in, so that the merge
 // finds its word count less one in data[30:0], the keep of its last word in keep, and whether it
 // has one or two words in last and double.
 
@@ -24,7 +24,10 @@ module top_item_buffer (
   input  logic         item_pop
 );
 
-  localparam int Depth = 16;
+  // Nine rows cover the credit loop from a first-pass read to the credit's return
+  localparam int Depth = 9;
+  localparam int PointerWidth = $clog2(Depth);
+  localparam int CountWidth = $clog2(Depth + 1);
 
   // Item input register
   logic         in_valid;
@@ -71,23 +74,23 @@ module top_item_buffer (
   assign stored_double = words_less_one == 31'd1;
 
   // Buffer pointers
-  logic [3:0] write_pointer;
-  logic [3:0] read_pointer;
-  logic [4:0] count;
+  logic [PointerWidth-1:0] write_pointer;
+  logic [PointerWidth-1:0] read_pointer;
+  logic [CountWidth-1:0]   count;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= 4'd0;
-      read_pointer <= 4'd0;
-      count <= 5'd0;
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
     end else begin
       if (in_valid) begin
-        write_pointer <= write_pointer + 4'd1;
+        write_pointer <= write_pointer == PointerWidth'(Depth - 1) ? '0 : write_pointer + 1'b1;
       end
       if (item_pop) begin
-        read_pointer <= read_pointer + 4'd1;
+        read_pointer <= read_pointer == PointerWidth'(Depth - 1) ? '0 : read_pointer + 1'b1;
       end
-      count <= count + 5'(in_valid) - 5'(item_pop);
+      count <= count + CountWidth'(in_valid) - CountWidth'(item_pop);
     end
   end
 
@@ -100,7 +103,7 @@ module top_item_buffer (
 
     clock_gate u_gate (
       .clk     (clk),
-      .enable  (in_valid && write_pointer == 4'(r)),
+      .enable  (in_valid && write_pointer == PointerWidth'(r)),
       .rst_n   (rst_n),
       .scan_en (scan_en),
       .gclk    (row_clk)
@@ -114,28 +117,28 @@ module top_item_buffer (
   end
 
   // Oldest item
-  assign item_valid = count != 5'd0;
+  assign item_valid = count != '0;
   assign {item_double, item_last, item_keep, item_data, item_kind} = row[read_pointer];
 
   // Credits to the search partition
-  logic [4:0] credits_owed;
+  logic [CountWidth-1:0] credits_owed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credits_owed <= 5'(Depth);
+      credits_owed <= CountWidth'(Depth);
       credit_ofs <= 1'b0;
     end else begin
-      credit_ofs <= item_pop || credits_owed != 5'd0;
-      if (credits_owed != 5'd0 && !item_pop) begin
-        credits_owed <= credits_owed - 5'd1;
+      credit_ofs <= item_pop || credits_owed != '0;
+      if (credits_owed != '0 && !item_pop) begin
+        credits_owed <= credits_owed - 1'b1;
       end
     end
   end
 
-  // Sixteen items at most are in flight from the search partition
+  // Nine items at most are in flight from the search partition
   always_ff @(posedge clk) begin
     if (rst_n && in_valid) begin
-      assert (count != 5'(Depth));
+      assert (count != CountWidth'(Depth));
     end
   end
 

@@ -1,7 +1,7 @@
 // Merge receive buffer for one lane. A piece from the lane lands in the input register and is
 // offered to the window in the same cycle when the buffer is empty, otherwise it waits in one of
-// six rows. Each piece that leaves returns one credit to the lane, and six credits are sent after
-// reset.
+// four rows. Each piece that leaves returns one credit to the lane, and four credits are sent
+// after reset, which cover the four-cycle loop through the lane's output register.
 
 module top_receive (
   input  logic         clk,
@@ -25,7 +25,9 @@ module top_receive (
   input  logic         piece_taken
 );
 
-  localparam int Depth = 6;
+  localparam int Depth = 4;
+  localparam int PointerWidth = $clog2(Depth);
+  localparam int CountWidth = $clog2(Depth + 1);
 
   // Merge input register
   logic         in_valid;
@@ -61,30 +63,30 @@ module top_receive (
   assign in_next = |(in_mask & in_below);
 
   // Buffer pointers
-  logic [2:0] write_pointer;
-  logic [2:0] read_pointer;
-  logic [2:0] count;
-  logic       empty;
-  logic       push;
-  logic       pop;
+  logic [PointerWidth-1:0] write_pointer;
+  logic [PointerWidth-1:0] read_pointer;
+  logic [CountWidth-1:0]   count;
+  logic                    empty;
+  logic                    push;
+  logic                    pop;
 
-  assign empty = count == 3'd0;
+  assign empty = count == '0;
   assign push = in_valid && !(empty && piece_taken);
   assign pop = !empty && piece_taken;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= 3'd0;
-      read_pointer <= 3'd0;
-      count <= 3'd0;
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
     end else begin
       if (push) begin
-        write_pointer <= write_pointer == 3'(Depth - 1) ? 3'd0 : write_pointer + 3'd1;
+        write_pointer <= write_pointer == PointerWidth'(Depth - 1) ? '0 : write_pointer + 1'b1;
       end
       if (pop) begin
-        read_pointer <= read_pointer == 3'(Depth - 1) ? 3'd0 : read_pointer + 3'd1;
+        read_pointer <= read_pointer == PointerWidth'(Depth - 1) ? '0 : read_pointer + 1'b1;
       end
-      count <= count + 3'(push) - 3'(pop);
+      count <= count + CountWidth'(push) - CountWidth'(pop);
     end
   end
 
@@ -100,7 +102,7 @@ module top_receive (
 
     clock_gate u_gate (
       .clk     (clk),
-      .enable  (in_valid && write_pointer == 3'(r)),
+      .enable  (in_valid && write_pointer == PointerWidth'(r)),
       .rst_n   (rst_n),
       .scan_en (scan_en),
       .gclk    (row_clk)
@@ -121,24 +123,24 @@ module top_receive (
   assign {piece_next, piece_this, piece_rot, piece_tag, piece_mask, piece_data} = head_row;
 
   // Credits to the lane
-  logic [2:0] credits_owed;
+  logic [CountWidth-1:0] credits_owed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credits_owed <= 3'(Depth);
+      credits_owed <= CountWidth'(Depth);
       credit_word <= 1'b0;
     end else begin
-      credit_word <= piece_taken || credits_owed != 3'd0;
-      if (credits_owed != 3'd0 && !piece_taken) begin
-        credits_owed <= credits_owed - 3'd1;
+      credit_word <= piece_taken || credits_owed != '0;
+      if (credits_owed != '0 && !piece_taken) begin
+        credits_owed <= credits_owed - 1'b1;
       end
     end
   end
 
-  // Six pieces at most are in flight from the lane
+  // Four pieces at most are in flight from the lane
   always_ff @(posedge clk) begin
     if (rst_n && in_valid) begin
-      assert (count != 3'(Depth));
+      assert (count != CountWidth'(Depth));
     end
   end
 
