@@ -10,6 +10,11 @@ gds = "build/nrm_lane/6_final.gds"
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
+# The search partition's memory, simulated where the lane is tested in the top's bench
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
 [power]
 workload = "test=workload"
 from_ns = "stream_start_ns"

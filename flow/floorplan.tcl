@@ -1,0 +1,103 @@
+set level $::env(LEVEL)
+set out $::env(OUT)
+set platform $::env(PLATFORM_DIR)
+
+# Physical views
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x64.lef
+read_lef $platform/lef/fakeram_256x128.lef
+foreach partition $::env(PARTITIONS) {
+  read_lef $::env(BUILD)/$partition/$partition.lef
+}
+
+source flow/setup.tcl
+
+# Netlist and constraints
+read_verilog $out/1_synth.v
+link_design $level
+read_constraints constraints/$level.func.sdc
+check_constraints
+
+# Scan flops
+source flow/scan_swap.tcl
+
+# Measured area
+set block [ord::get_db_block]
+set cell_area 0
+set macro_area 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+puts [format "measured area: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
+
+# Taps cost about one site in every 25 um of row, plus the two end caps.
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+set tap_distance 25
+set tap_width 0.108
+set utilization $::env(CORE_UTILIZATION)
+set margin 1.08
+
+proc snap {value pitch} {
+  return [expr {ceil($value / $pitch - 1e-6) * $pitch}]
+}
+
+if {$level eq "nrm_top"} {
+  source flow/top_outline.tcl
+} else {
+  set aspect $::env(CORE_ASPECT)
+  set core_area [expr {($cell_area + $macro_area) / $utilization}]
+  set core_width [expr {sqrt($core_area / $aspect)}]
+  set rows [expr {$core_width * $aspect / $row_height}]
+  set tap_area [expr {$rows * ($core_width / $tap_distance + 2) * $tap_width * $row_height}]
+  set core_area [expr {($cell_area + $macro_area + $tap_area) / $utilization}]
+  set core_width [snap [expr {sqrt($core_area / $aspect)}] $site_width]
+  set core_height [snap [expr {$core_width * $aspect}] $row_height]
+  set die_width [expr {$core_width + 2 * $margin}]
+  set die_height [expr {$core_height + 2 * $margin}]
+}
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+
+# Macros by data flow, then taps around them
+source flow/macros.tcl
+source flow/check_macros.tcl
+tapcell -distance $tap_distance \
+  -tapcell_master TAPCELL_ASAP7_75t_R \
+  -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x 1.0 -halo_width_y 1.0
+
+# Pins
+source flow/pins.tcl
+
+# Report the outline and the utilization it gives
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / 1e6}]
+set placed_area 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set placed_area [expr {$placed_area + [$master getWidth] * [$master getHeight] / 1e6}]
+}
+set report [open $out/floorplan.txt w]
+puts $report [format "core %.2f x %.2f um, die %.2f x %.2f um" \
+  [expr {[$core dx] / 1e3}] [expr {[$core dy] / 1e3}] \
+  [expr {[[$block getDieArea] dx] / 1e3}] [expr {[[$block getDieArea] dy] / 1e3}]]
+puts $report [format "cells %.1f um2, macros %.1f um2, utilization %.1f%%" \
+  $cell_area $macro_area [expr {100.0 * $placed_area / $core_area}]]
+close $report
+puts [exec cat $out/floorplan.txt]
+
+write_db $out/2_floorplan.odb

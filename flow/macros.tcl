@@ -1,0 +1,72 @@
+# Macros by data flow. A fakeram has all its pins on M4 along its west edge, so one that must face
+# east is mirrored about the y axis (MY).
+
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / 1e3}]
+set core_right [expr {[$core xMax] / 1e3}]
+set core_bottom [expr {[$core yMin] / 1e3}]
+set core_top [expr {[$core yMax] / 1e3}]
+
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros [$inst getName]
+  }
+}
+set macros [lsort -dictionary $macros]
+
+proc macro_size {name} {
+  set master [[[ord::get_db_block] findInst $name] getMaster]
+  return [list [expr {[$master getWidth] / 1e3}] [expr {[$master getHeight] / 1e3}]]
+}
+
+# Place one macro with its lower left corner at x, y whatever its orientation.
+proc put_macro {name x y orientation} {
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+  [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
+}
+
+switch $level {
+  nrm_lane {
+    # Two columns of two 256x64 macros at the north end, away from the pins on the south edge.
+    # The west column is mirrored so that both face the datapath between them.
+    if {[llength $macros] != 4} {
+      error "nrm_lane: expected 4 macros, found [llength $macros]"
+    }
+    foreach name $macros column {west west east east} row {0 1 0 1} {
+      lassign [macro_size $name] width height
+      set y [expr {$core_top - ($row + 1) * $height}]
+      if {$column eq "west"} {
+        put_macro $name $core_left $y MY
+      } else {
+        put_macro $name [expr {$core_right - $width}] $y R0
+      }
+    }
+  }
+  nrm_search {
+    # A run-end lookup step reads bank A and the first two macros of bank B and sends its next
+    # address back to all four in the same cycle, so those stand back to back in two columns at
+    # the middle, facing the logic on either side. Bank B's other two macros, read only for
+    # list views, stand on the west and east edges facing inward. All sit on the south edge,
+    # away from the pins on the north edge.
+    set bank_a [lsearch -all -inline -glob $macros *bank_a*]
+    set bank_b [lsearch -all -inline -glob $macros *bank_b*]
+    if {[llength $bank_a] != 2 || [llength $bank_b] != 4} {
+      error "nrm_search: expected 2 macros in bank A and 4 in bank B, found $bank_a and $bank_b"
+    }
+    lassign $bank_a a0 a1
+    lassign $bank_b b0 b1 b2 b3
+    lassign [macro_size $b0] width_b height_b
+    lassign [macro_size $a0] width_a height_a
+    set middle [expr {$core_left + round(($core_right - $core_left) / 2 / $site_width) * $site_width}]
+    put_macro $b0 [expr {$middle - $width_b}] $core_bottom R0
+    put_macro $a0 [expr {$middle - $width_a}] [expr {$core_bottom + $height_b}] R0
+    put_macro $b1 $middle $core_bottom MY
+    put_macro $a1 $middle [expr {$core_bottom + $height_b}] MY
+    put_macro $b2 $core_left $core_bottom MY
+    put_macro $b3 [expr {$core_right - $width_b}] $core_bottom R0
+  }
+  nrm_top {
+    source flow/top_partitions.tcl
+  }
+}
