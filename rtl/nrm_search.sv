@@ -121,48 +121,70 @@ module nrm_search (
     .head_format    (head_format)
   );
 
-  // Index banks, read by one unit at a time
+  // Index banks, read by one unit at a time. The lookup and the walker give two candidate rows,
+  // and their late selects pick one in front of the macros.
   logic         lookup_reading;
-  logic         lookup_read;
-  logic [7:0]   lookup_row;
+  logic         lookup_read_low;
+  logic [7:0]   lookup_row_low;
+  logic         lookup_read_high;
+  logic [7:0]   lookup_row_high;
+  logic         lookup_taken;
   logic         walk_read;
-  logic [7:0]   walk_row;
+  logic [7:0]   walk_row_low;
+  logic [7:0]   walk_row_high;
+  logic         walk_high;
   logic         offsets_reading;
   logic         offsets_read;
   logic [7:0]   offsets_row;
   logic         copy_read;
   logic [7:0]   copy_row;
-  logic         read_enable;
-  logic [7:0]   read_row;
+  logic         read_enable_low;
+  logic [7:0]   read_row_low;
+  logic         read_enable_high;
+  logic [7:0]   read_row_high;
+  logic         read_high;
   logic [127:0] run_row;
+  logic [95:0]  last_ends;
+  logic [2:0]   last_source;
   logic [511:0] pair_row;
 
-  assign read_enable = lookup_read || walk_read || offsets_read || copy_read;
+  assign read_enable_low = lookup_read_low || walk_read || offsets_read || copy_read;
+  assign read_enable_high = lookup_read_high || walk_read || offsets_read || copy_read;
+  assign read_high = lookup_taken || walk_high;
 
   always_comb begin
     if (lookup_reading) begin
-      read_row = lookup_row;
+      read_row_low = lookup_row_low;
+      read_row_high = lookup_row_high;
     end else if (walk_read) begin
-      read_row = walk_row;
+      read_row_low = walk_row_low;
+      read_row_high = walk_row_high;
     end else if (offsets_reading) begin
-      read_row = offsets_row;
+      read_row_low = offsets_row;
+      read_row_high = offsets_row;
     end else begin
-      read_row = copy_row;
+      read_row_low = copy_row;
+      read_row_high = copy_row;
     end
   end
 
   search_banks u_banks (
-    .clk         (clk),
-    .write_a     (write_a),
-    .write_b     (write_b),
-    .write_addr  (write_addr),
-    .write_data  (write_data),
-    .read_enable (read_enable),
-    .read_pairs  (head_encoding),
-    .read_bank   (head_bank),
-    .read_row    (read_row),
-    .run_row     (run_row),
-    .pair_row    (pair_row)
+    .clk              (clk),
+    .write_a          (write_a),
+    .write_b          (write_b),
+    .write_addr       (write_addr),
+    .write_data       (write_data),
+    .read_pairs       (head_encoding),
+    .read_bank        (head_bank),
+    .read_enable_low  (read_enable_low),
+    .read_row_low     (read_row_low),
+    .read_enable_high (read_enable_high),
+    .read_row_high    (read_row_high),
+    .read_high        (read_high),
+    .run_row          (run_row),
+    .last_ends        (last_ends),
+    .last_source      (last_source),
+    .pair_row         (pair_row)
   );
 
   // Chunk control
@@ -240,48 +262,56 @@ module nrm_search (
   logic [4:0] walk_vbyte;
 
   search_lookup u_lookup (
-    .clk         (clk),
-    .rst_n       (core_rst_n),
-    .start       (lookup_start),
-    .offset      (head_offset),
-    .count       (head_count),
-    .run_row     (run_row),
-    .reading     (lookup_reading),
-    .read_enable (lookup_read),
-    .read_row    (lookup_row),
-    .found       (found),
-    .found_row   (found_row),
-    .found_entry (found_entry),
-    .latency     (lookup_latency)
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .start            (lookup_start),
+    .offset           (head_offset),
+    .count            (head_count),
+    .run_row          (run_row[95:0]),
+    .last_ends        (last_ends),
+    .last_source      (last_source),
+    .reading          (lookup_reading),
+    .read_enable_low  (lookup_read_low),
+    .read_row_low     (lookup_row_low),
+    .read_enable_high (lookup_read_high),
+    .read_row_high    (lookup_row_high),
+    .taken            (lookup_taken),
+    .found            (found),
+    .found_row        (found_row),
+    .found_entry      (found_entry),
+    .latency          (lookup_latency)
   );
 
   search_walker u_walker (
-    .clk         (clk),
-    .rst_n       (core_rst_n),
-    .offset      (head_offset),
-    .length      (head_length),
-    .width       (head_width),
-    .half        (head_half),
-    .first_tag   (run_tag),
-    .data_done   (head_data_done),
-    .lane_ready  (lane_ready),
-    .found       (found),
-    .found_row   (found_row),
-    .found_entry (found_entry),
-    .run_row     (run_row),
-    .read_enable (walk_read),
-    .read_row    (walk_row),
-    .fire        (walk_fire),
-    .lane        (walk_lane),
-    .second      (walk_second),
-    .row_first   (walk_row_first),
-    .row_second  (walk_row_second),
-    .tag         (walk_tag),
-    .out_lo      (walk_out_lo),
-    .out_hi      (walk_out_hi),
-    .bound       (walk_bound),
-    .vbyte       (walk_vbyte),
-    .last        (walk_last)
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .offset         (head_offset),
+    .length         (head_length),
+    .width          (head_width),
+    .half           (head_half),
+    .first_tag      (run_tag),
+    .data_done      (head_data_done),
+    .lane_ready     (lane_ready),
+    .found          (found),
+    .found_row      (found_row),
+    .found_entry    (found_entry),
+    .run_row        (run_row),
+    .lookup_reading (lookup_reading),
+    .read_enable    (walk_read),
+    .read_row_low   (walk_row_low),
+    .read_row_high  (walk_row_high),
+    .read_high      (walk_high),
+    .fire           (walk_fire),
+    .lane           (walk_lane),
+    .second         (walk_second),
+    .row_first      (walk_row_first),
+    .row_second     (walk_row_second),
+    .tag            (walk_tag),
+    .out_lo         (walk_out_lo),
+    .out_hi         (walk_out_hi),
+    .bound          (walk_bound),
+    .vbyte          (walk_vbyte),
+    .last           (walk_last)
   );
 
   // List scanner

@@ -121,19 +121,28 @@ module search_copy (
   end
 
   always_ff @(posedge clk) begin
+    for (int i = 0; i < 8; i++) begin
+      if (pop_row && next_valid) begin
+        row_source[0][i] <= row_source[1][i];
+        row_less[0][i] <= row_less[1][i];
+      end
+      if ((pop_row && !next_valid && arrive) || (!pop_row && arrive && !current_valid)) begin
+        row_source[0][i] <= arriving_source[i];
+        row_less[0][i] <= arriving_less[i];
+      end
+      if ((pop_row && next_valid && arrive) || (!pop_row && arrive && current_valid)) begin
+        row_source[1][i] <= arriving_source[i];
+        row_less[1][i] <= arriving_less[i];
+      end
+    end
+
     if (pop_row && next_valid) begin
-      row_source[0] <= row_source[1];
-      row_less[0] <= row_less[1];
       row_empty[0] <= row_empty[1];
     end
     if ((pop_row && !next_valid && arrive) || (!pop_row && arrive && !current_valid)) begin
-      row_source[0] <= arriving_source;
-      row_less[0] <= arriving_less;
       row_empty[0] <= arriving_empty;
     end
     if ((pop_row && next_valid && arrive) || (!pop_row && arrive && current_valid)) begin
-      row_source[1] <= arriving_source;
-      row_less[1] <= arriving_less;
       row_empty[1] <= arriving_empty;
     end
   end
@@ -148,19 +157,27 @@ module search_copy (
   logic [8:0] tag;
   logic       first_word;
   logic [14:0] last_byte;
-  logic [8:0]  shifted;
+  logic [8:0]  tag_base;
+  logic        tag_borrow;
 
   // Output word of the data word's first byte, relative to the section, floored
   assign last_byte = 15'(source[4:0]) + size_less;
-  assign shifted = destination[13:5] - 9'(destination[4:0] < source[4:0]);
+  assign tag_base = first_tag + destination[13:5];
+  assign tag_borrow = destination[4:0] < source[4:0];
 
-  // Group of up to four words, one a lane
+  // Whether the list's first group is also its last, formed beside the sum rather than from it
+  logic low_carry;
+  logic single_group;
+
+  assign low_carry = 6'(source[4:0]) + 6'(size_less[4:0]) >= 6'd32;
+  assign single_group = size_less[14:7] == 8'd0 && !(size_less[6:5] == 2'b11 && low_carry);
+
+  // Group of up to four words, one a lane. The last group is flagged by a register of its own
+  // (words_after[9:2] == 0), since it starts the row buffer's wide enables.
   logic       last_group;
   logic [1:0] slot [4];
   logic [3:0] needed;
   logic       fire;
-
-  assign last_group = words_after[9:2] == 8'd0;
 
   for (genvar l = 0; l < 4; l++) begin : g_lane
     logic [7:0] lane_quad;
@@ -184,6 +201,7 @@ module search_copy (
       list_valid <= 1'b0;
       word <= 10'd0;
       words_after <= 10'd0;
+      last_group <= 1'b1;
       tag <= 9'd0;
       first_word <= 1'b0;
     end else if (start) begin
@@ -192,11 +210,13 @@ module search_copy (
       list_valid <= take && !empty;
       word <= source[14:5];
       words_after <= last_byte[14:5];
-      tag <= first_tag + shifted;
+      last_group <= single_group;
+      tag <= tag_borrow ? tag_base - 9'd1 : tag_base;
       first_word <= 1'b1;
     end else if (fire) begin
       word <= word + 10'd4;
       words_after <= words_after - 10'd4;
+      last_group <= words_after[9:2] == 8'd1;
       tag <= tag + 9'd4;
       first_word <= 1'b0;
     end

@@ -1,4 +1,4 @@
-// Unsigned 32-bit a < b as a radix-2 tree, the last column of a Kogge-Stone network
+// Unsigned a < b as the carry out of b + ~a, by the top carry column of a Kogge-Stone network
 
 module search_less (
   input  logic [31:0] a,
@@ -6,41 +6,43 @@ module search_less (
   output logic        less
 );
 
-  logic [31:0] less0;
-  logic [31:0] equal0;
-  logic [15:0] less1;
-  logic [15:0] equal1;
-  logic [7:0]  less2;
-  logic [7:0]  equal2;
-  logic [3:0]  less3;
-  logic [3:0]  equal3;
-  logic [1:0]  less4;
-  logic        equal4;
+  // The tree levels are kept, because synthesis otherwise folds the tree into a ripple of
+  // majority cells to save area. It sees the full cycle here, not the macro read in front.
+  logic [31:0] generate0;
+  logic [31:0] propagate0;
+  (* keep *) logic [15:0] generate1;
+  (* keep *) logic [15:0] propagate1;
+  (* keep *) logic [7:0]  generate2;
+  (* keep *) logic [7:0]  propagate2;
+  (* keep *) logic [3:0]  generate3;
+  (* keep *) logic [3:0]  propagate3;
+  (* keep *) logic [1:0]  generate4;
+  (* keep *) logic        propagate4;
 
-  // Bit compare
-  assign less0 = ~a & b;
-  assign equal0 = ~(a ^ b);
+  // Bit terms. An OR serves as the propagate term, because only the carry is wanted.
+  assign generate0 = b & ~a;
+  assign propagate0 = b | ~a;
 
   // Pair merge, high half first
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      less1[i] = less0[2*i+1] | (equal0[2*i+1] & less0[2*i]);
-      equal1[i] = equal0[2*i+1] & equal0[2*i];
+      generate1[i] = generate0[2*i+1] | (propagate0[2*i+1] & generate0[2*i]);
+      propagate1[i] = propagate0[2*i+1] & propagate0[2*i];
     end
     for (int i = 0; i < 8; i++) begin
-      less2[i] = less1[2*i+1] | (equal1[2*i+1] & less1[2*i]);
-      equal2[i] = equal1[2*i+1] & equal1[2*i];
+      generate2[i] = generate1[2*i+1] | (propagate1[2*i+1] & generate1[2*i]);
+      propagate2[i] = propagate1[2*i+1] & propagate1[2*i];
     end
     for (int i = 0; i < 4; i++) begin
-      less3[i] = less2[2*i+1] | (equal2[2*i+1] & less2[2*i]);
-      equal3[i] = equal2[2*i+1] & equal2[2*i];
+      generate3[i] = generate2[2*i+1] | (propagate2[2*i+1] & generate2[2*i]);
+      propagate3[i] = propagate2[2*i+1] & propagate2[2*i];
     end
     for (int i = 0; i < 2; i++) begin
-      less4[i] = less3[2*i+1] | (equal3[2*i+1] & less3[2*i]);
+      generate4[i] = generate3[2*i+1] | (propagate3[2*i+1] & generate3[2*i]);
     end
-    equal4 = equal3[3] & equal3[2];
+    propagate4 = propagate3[3] & propagate3[2];
   end
 
-  assign less = less4[1] | (equal4 & less4[0]);
+  assign less = generate4[1] | (propagate4 & generate4[0]);
 
 endmodule

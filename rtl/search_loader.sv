@@ -98,21 +98,24 @@ module search_loader (
   assign item_data = buffer_empty ? in_data : buffer_data[read_pointer];
 
   // Chunk queue
-  logic        queue_valid [2];
-  logic        queue_indexed [2];
-  logic        queue_data_done [2];
-  logic        queue_encoding [2];
-  logic [1:0]  queue_width [2];
-  logic [31:0] queue_offset [2];
-  logic [31:0] queue_length [2];
-  logic [11:0] queue_count [2];
-  logic        queue_bank [2];
-  logic [1:0]  queue_half [2];
-  logic [1:0]  queue_format [2];
+  logic [1:0]        queue_valid;
+  logic [1:0]        queue_indexed;
+  logic [1:0]        queue_data_done;
   logic        head;
   logic        tail;
   logic        new_entry;
   logic        done_entry;
+
+  // The descriptor fields are packed arrays, because synthesis would take unpacked ones for a
+  // memory and move the head registers below back to the head pointer, as its read address
+  logic [1:0]        queue_encoding;
+  logic [1:0][1:0]   queue_width;
+  logic [1:0][31:0]  queue_offset;
+  logic [1:0][31:0]  queue_length;
+  logic [1:0][11:0]  queue_count;
+  logic [1:0]        queue_bank;
+  logic [1:0][1:0]   queue_half;
+  logic [1:0][1:0]   queue_format;
 
   assign new_entry = queue_valid[head] ? !head : head;
 
@@ -181,6 +184,31 @@ module search_loader (
   assign beat_written = item_done && item_kind == 2'd0;
   assign data_done = item_done && item_kind == 2'd2;
 
+  // Entry flags
+  logic [1:0] valid_next;
+  logic [1:0] indexed_next;
+  logic [1:0] data_done_next;
+
+  always_comb begin
+    valid_next = queue_valid;
+    indexed_next = queue_indexed;
+    data_done_next = queue_data_done;
+    if (pop) begin
+      valid_next[head] = 1'b0;
+    end
+    if (descriptor) begin
+      valid_next[new_entry] = 1'b1;
+      indexed_next[new_entry] = beats_needed_new == 10'd0;
+      data_done_next[new_entry] = 1'b0;
+    end
+    if (beat_written && 10'(beat) + 10'd1 == beats_needed) begin
+      indexed_next[tail] = 1'b1;
+    end
+    if (data_done) begin
+      data_done_next[done_entry] = 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head <= 1'b0;
@@ -194,26 +222,21 @@ module search_loader (
         queue_data_done[e] <= 1'b0;
       end
     end else begin
+      queue_valid <= valid_next;
+      queue_indexed <= indexed_next;
+      queue_data_done <= data_done_next;
       if (pop) begin
-        queue_valid[head] <= 1'b0;
         head <= !head;
       end
       if (descriptor) begin
         tail <= new_entry;
         beat <= 9'd0;
         beats_needed <= beats_needed_new;
-        queue_valid[new_entry] <= 1'b1;
-        queue_indexed[new_entry] <= beats_needed_new == 10'd0;
-        queue_data_done[new_entry] <= 1'b0;
       end
       if (beat_written) begin
         beat <= beat + 9'd1;
-        if (10'(beat) + 10'd1 == beats_needed) begin
-          queue_indexed[tail] <= 1'b1;
-        end
       end
       if (data_done) begin
-        queue_data_done[done_entry] <= 1'b1;
         done_entry <= !done_entry;
       end
     end
@@ -232,17 +255,45 @@ module search_loader (
     end
   end
 
-  assign head_valid = queue_valid[head];
-  assign head_indexed = queue_indexed[head];
-  assign head_data_done = queue_data_done[head];
-  assign head_encoding = queue_encoding[head];
-  assign head_width = queue_width[head];
-  assign head_offset = queue_offset[head];
-  assign head_length = queue_length[head];
-  assign head_count = queue_count[head];
-  assign head_bank = queue_bank[head];
-  assign head_half = queue_half[head];
-  assign head_format = queue_format[head];
+  // Head entry, kept in registers of its own, because the head pointer would otherwise select
+  // some ninety fields in front of the lookup and the walker
+  logic head_next;
+
+  assign head_next = pop ? !head : head;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      head_indexed <= 1'b0;
+      head_data_done <= 1'b0;
+    end else begin
+      head_valid <= valid_next[head_next];
+      head_indexed <= indexed_next[head_next];
+      head_data_done <= data_done_next[head_next];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (descriptor && new_entry == head_next) begin
+      head_encoding <= item_data[0];
+      head_width <= item_data[5:4];
+      head_offset <= item_data[63:32];
+      head_length <= item_data[95:64];
+      head_count <= item_data[107:96];
+      head_bank <= item_data[144];
+      head_half <= item_data[146:145];
+      head_format <= item_data[161:160];
+    end else begin
+      head_encoding <= queue_encoding[head_next];
+      head_width <= queue_width[head_next];
+      head_offset <= queue_offset[head_next];
+      head_length <= queue_length[head_next];
+      head_count <= queue_count[head_next];
+      head_bank <= queue_bank[head_next];
+      head_half <= queue_half[head_next];
+      head_format <= queue_format[head_next];
+    end
+  end
 
   // Credits, four after reset
   logic [2:0] initial_credits;

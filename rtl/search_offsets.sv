@@ -118,9 +118,9 @@ module search_offsets (
   assign row_arrived = row1;
 
   // Sizes lined up with the word, zero past the slice
-  logic [31:0] size [8];
-  logic [31:0] carried [8];
-  logic [31:0] aligned [8];
+  logic [7:0][31:0] size;
+  logic [7:0][31:0] carried;
+  logic [7:0][31:0] aligned;
   logic [2:0]  skew;
 
   assign skew = first_list[2:0];
@@ -142,7 +142,7 @@ module search_offsets (
   end
 
   // Han-Carlson levels 1 and 2 on the odd positions
-  logic [31:0] lined [8];
+  logic [7:0][31:0] lined;
   logic        lined_nonzero;
 
   always_comb begin
@@ -152,37 +152,32 @@ module search_offsets (
     end
   end
 
-  logic [31:0] level1 [8];
-  logic [31:0] level2 [8];
+  // Each node of the first two levels is summed from the sizes at once, so that synthesis forms a
+  // carry-save tree with one carry chain rather than two adders in series
+  logic [7:0][31:0] level2;
 
   always_comb begin
-    level1 = lined;
-    level1[1] = lined[1] + lined[0];
-    level1[3] = lined[3] + lined[2];
-    level1[5] = lined[5] + lined[4];
-    level1[7] = lined[7] + lined[6];
-    level2 = level1;
-    level2[3] = level1[3] + level1[1];
-    level2[5] = level1[5] + level1[3];
-    level2[7] = level1[7] + level1[5];
+    level2 = lined;
+    level2[1] = lined[1] + lined[0];
+    level2[3] = lined[3] + lined[2] + lined[1] + lined[0];
+    level2[5] = lined[5] + lined[4] + lined[3] + lined[2];
+    level2[7] = lined[7] + lined[6] + lined[5] + lined[4];
   end
 
-  // Level 3 on the odd positions, then the even positions
-  logic [31:0] partial [8];
-  logic [31:0] level3 [8];
-  logic [31:0] prefix [8];
+  // Level 3 on the odd positions, then the even positions, again with one carry chain each
+  logic [7:0][31:0] partial;
+  logic [7:0][31:0] prefix;
 
   always_comb begin
-    level3 = partial;
-    level3[5] = partial[5] + partial[1];
-    level3[7] = partial[7] + partial[3];
-    prefix = level3;
-    prefix[2] = level3[1] + partial[2];
-    prefix[4] = level3[3] + partial[4];
-    prefix[6] = level3[5] + partial[6];
+    prefix = partial;
+    prefix[5] = partial[5] + partial[1];
+    prefix[7] = partial[7] + partial[3];
+    prefix[2] = partial[1] + partial[2];
+    prefix[4] = partial[3] + partial[4];
+    prefix[6] = partial[5] + partial[1] + partial[6];
   end
 
-  logic [31:0] inclusive [8];
+  logic [7:0][31:0] inclusive;
 
   always_ff @(posedge clk) begin
     if (row1) begin
@@ -203,7 +198,7 @@ module search_offsets (
 
   // Running base and the offsets word
   logic [31:0] base;
-  logic [31:0] offsets [8];
+  logic [7:0][31:0] offsets;
 
   always_comb begin
     offsets[0] = base;

@@ -18,8 +18,11 @@ module search_walker (
   input  logic [7:0]   found_row,
   input  logic [1:0]   found_entry,
   input  logic [127:0] run_row,
+  input  logic         lookup_reading,
   output logic         read_enable,
-  output logic [7:0]   read_row,
+  output logic [7:0]   read_row_low,
+  output logic [7:0]   read_row_high,
+  output logic         read_high,
   output logic         fire,
   output logic [1:0]   lane,
   output logic         second,
@@ -33,16 +36,22 @@ module search_walker (
   output logic         last
 );
 
-  // Word geometry of the slice
+  // Word geometry of the slice. The head chunk's fields are steady for many cycles before the
+  // lookup finds its first run, so we take them through registers of our own.
+  logic [1:0]  value_width;
   logic [5:0]  span;
   logic [32:0] slice_end;
   logic [32:0] first_end;
   logic [32:0] second_end;
 
-  assign span = 6'd32 >> width;
-  assign slice_end = {1'b0, offset} + {1'b0, length};
-  assign first_end = {1'b0, offset} + 33'(span);
-  assign second_end = first_end + 33'(span);
+  always_ff @(posedge clk) begin
+    value_width <= width;
+    slice_end <= {1'b0, offset} + {1'b0, length};
+    first_end <= {1'b0, offset} + 33'(6'd32 >> width);
+    second_end <= {1'b0, offset} + 33'(7'd64 >> width);
+  end
+
+  assign span = 6'd32 >> value_width;
 
   // Walker state
   logic [31:0] window [8];
@@ -68,36 +77,44 @@ module search_walker (
       .less (in_word[e])
     );
 
-    assign position[e] = 6'((window[e][5:0] - word_base) << width);
+    assign position[e] = 6'((window[e][5:0] - word_base) << value_width);
   end
 
-  // The five run ends from the current run on
-  logic [4:0] ends_in_word;
+  // The five run ends from the current run on, through[t] once all of the first t + 1 are in the
+  // word. Each start entry gets its own AND terms, so the compares meet no mux first.
+  logic [3:0] start_hot;
   logic [5:0] boundary [4];
   logic [4:0] through;
 
+  assign start_hot = 4'b0001 << start_entry;
+
   always_comb begin
     for (int t = 0; t < 5; t++) begin
-      ends_in_word[t] = in_word[3'(start_entry) + 3'(t)];
+      through[t] = 1'b0;
+      for (int e = 0; e < 4; e++) begin
+        logic all_in;
+        all_in = start_hot[e];
+        for (int u = 0; u <= t; u++) begin
+          all_in = all_in & in_word[e + u];
+        end
+        through[t] = through[t] | all_in;
+      end
     end
     for (int t = 0; t < 4; t++) begin
       boundary[t] = position[3'(start_entry) + 3'(t)];
     end
   end
 
-  assign through[0] = ends_in_word[0];
-  assign through[1] = through[0] & ends_in_word[1];
-  assign through[2] = through[1] & ends_in_word[2];
-  assign through[3] = through[2] & ends_in_word[3];
-  assign through[4] = through[3] & ends_in_word[4];
-
   logic [2:0] advance;
   logic       stop;
   logic       shift;
+  logic [3:0] before_start;
 
+  // The step leaves the first row once all of its run ends from the current one on are in the word
   assign advance = 3'(through[0]) + 3'(through[1]) + 3'(through[2]) + 3'(through[3]);
   assign stop = through[4];
-  assign shift = 3'(start_entry) + advance >= 3'd4;
+  assign before_start = start_hot - 4'd1;
+  assign shift = &(in_word[3:0] | before_start);
 
   // Values of the step, and whether they spill into the next data word
   logic [12:0] value_byte;
@@ -105,20 +122,24 @@ module search_walker (
   logic [5:1]  spill;
   logic        spill_step;
 
-  assign value_byte = 13'(run) << width;
+  assign value_byte = 13'(run) << value_width;
   assign data_word = value_byte[12:5];
 
   for (genvar k = 1; k <= 5; k++) begin : g_spill
-    assign spill[k] = 7'(value_byte[4:0]) + (7'(k) << width) > 7'd32;
+    assign spill[k] = 7'(value_byte[4:0]) + (7'(k) << value_width) > 7'd32;
   end
 
   assign spill_step = spill[1] | (through[0] & spill[2]) | (through[1] & spill[3]) | (through[2] & spill[4]) | (through[3] & !through[4] & spill[5]);
 
   // Step issue
+  logic       ready_first;
+  logic       ready_both;
   logic       lane_ok;
 
   assign lane = data_word[1:0];
-  assign lane_ok = lane_ready[lane] && (!spill_step || lane_ready[lane + 2'd1]);
+  assign ready_first = lane_ready[lane];
+  assign ready_both = ready_first && lane_ready[lane + 2'd1];
+  assign lane_ok = spill_step ? ready_both : ready_first;
   assign fire = walking && data_done && lane_ok;
   assign second = spill_step;
   assign last = fire && !stop && last_word;
@@ -132,23 +153,18 @@ module search_walker (
   assign row_second = {half == 2'd1, next_quad};
   assign vbyte = value_byte[4:0];
   assign out_lo = step_lo;
-  assign word_hi = last_word ? 6'((word_end[5:0] - word_base) << width) : 6'd32;
+  assign word_hi = last_word ? 6'((word_end[5:0] - word_base) << value_width) : 6'd32;
   assign out_hi = stop ? boundary[3] : word_hi;
   assign bound[5:0] = through[0] ? boundary[0] : 6'd63;
   assign bound[11:6] = through[1] ? boundary[1] : 6'd63;
   assign bound[17:12] = through[2] ? boundary[2] : 6'd63;
   assign bound[23:18] = through[3] && !stop ? boundary[3] : 6'd63;
 
-  // Window refill, one row ahead of the window
-  always_comb begin
-    if (found) begin
-      read_row = found_row + 8'd1;
-    end else if (walking && fire && shift) begin
-      read_row = window_row + 8'd3;
-    end else begin
-      read_row = window_row + 8'd2;
-    end
-  end
+  // Window refill, one row ahead of the window. The row after next is taken late, in front of
+  // the macros, when the step leaves the first row.
+  assign read_row_low = found ? found_row + 8'd1 : window_row + 8'd2;
+  assign read_row_high = window_row + 8'd3;
+  assign read_high = !found && !lookup_reading && walking && fire && shift;
 
   assign read_enable = found || filling || walking;
 
