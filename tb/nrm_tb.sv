@@ -140,6 +140,11 @@ module nrm_tb;
   int count_beats = 0;
   int count_rows[4] = '{0, 0, 0, 0};
 
+  // Times of the output beats and of the data rows taken for each lane since the last core reset,
+  // which bound what a counter snapshot can hold
+  realtime beat_times[$];
+  realtime row_times[4][$];
+
   // Ingress driver
   int send_queue[$];
   int driver_chunk = -1;
@@ -191,6 +196,7 @@ module nrm_tb;
   logic [41:0] ring_reply;
   longint ring_sent_edge = 0;
   longint ring_reply_edge = 0;
+  realtime ring_reply_time = 0.0;
   int ring_low_edges = 0;
   int ring_high_edges = 1000;
   longint ring_rise_edge = 0;
@@ -404,6 +410,8 @@ module nrm_tb;
       end else if (driver_beat <= index_beats(driver_chunk)) begin
         if (sends[driver_send].index_first < 0) sends[driver_send].index_first = cycle;
         sends[driver_send].index_last = cycle;
+      end else begin
+        row_times[(driver_beat - 1 - index_beats(driver_chunk)) % 4].push_back($realtime);
       end
       beats_accepted++;
       driver_beat++;
@@ -550,6 +558,7 @@ module nrm_tb;
 
       match_pos++;
       count_beats++;
+      beat_times.push_back($realtime);
       sends[seq].out_beats++;
       sends[seq].out_bytes += $countones(m_axis_tkeep);
       sends[seq].last_out = cycle;
@@ -572,6 +581,8 @@ module nrm_tb;
       count_chunks = 0;
       count_beats = 0;
       count_rows = '{0, 0, 0, 0};
+      beat_times.delete();
+      foreach (row_times[lane]) row_times[lane].delete();
     endtask
 
     // --------------------------------------------------------------------------------------------
@@ -850,6 +861,91 @@ module nrm_tb;
       $display("INFO %s: %0d chunks, %0d beats, %0d gather requests", what, count_chunks, count_beats, requests);
     endtask
 
+    // A counter read while the counter moves. The core takes the snapshot when it sees the request,
+    // and its acknowledge then needs two ring_clk edges of synchronizer before the node's reply
+    // register takes the snapshot, so we require a value that the counter held more than two ring
+    // cycles before that register. After the node the reply passes the input and node registers of
+    // every later partition and the top's output register. Node 0's output beats are exact, and a
+    // lane cannot have written more rows than the bench has sent it.
+    static task automatic fresh_read(input int node, input int address, inout realtime closest);
+      logic [41:0] reply;
+      int cycles;
+      bit returned;
+      int registers;
+      int value;
+      realtime limit;
+      realtime last_event;
+      string what;
+      what = $sformatf("read of node %0d address %0d while it counts", node, address);
+      ring_access(1'b0, node, address, 32'h0, 0, 1'b1, 64, reply, cycles, returned);
+      if (!returned) fail({what, ": frame did not return"});
+      check_reply(reply, 1'b0, node, address, cycles, what);
+      if (reply[41]) fail({what, ": fault with the core running"});
+      registers = (node == 0) ? 11 : 2 * (5 - node) + 1;
+      limit = ring_reply_time - (registers + 3) * ring_period;
+      value = int'(reply[31:0]);
+      if (node == 0) begin
+        if (value > beat_times.size())
+          fail($sformatf("%s: %0d output beats counted, %0d seen", what, value, beat_times.size()));
+        last_event = (value == 0) ? 0.0 : beat_times[value - 1];
+      end else begin
+        if (value > row_times[node - 2].size())
+          fail($sformatf("%s: %0d rows written, %0d sent", what, value, row_times[node - 2].size()));
+        last_event = (value == 0) ? 0.0 : row_times[node - 2][value - 1];
+      end
+      if (last_event >= limit)
+        fail($sformatf("%s: value %0d counts an event at %0t, after the latest snapshot time %0t", what, value,
+                       last_event, limit));
+      if (limit - last_event < closest) closest = limit - last_event;
+    endtask
+
+    // Output beats of node 0 and rows written of the lanes, read in turn while chunk 53 loads and
+    // emits and chunk 52 loads
+    static task automatic read_moving_counters();
+      realtime closest;
+      int node;
+      int reads;
+      int seq;
+      closest = 1.0e9;
+      reads = 0;
+      seq = sends.size();
+      send_queue.push_back(53);
+      send_queue.push_back(52);
+      while (!(sends.size() > seq + 1 && sends[seq + 1].input_done >= 0)) begin
+        node = (reads % 5 == 0) ? 0 : reads % 5 + 1;
+        fresh_read(node, (node == 0) ? RegCount1 : RegLatency, closest);
+        reads++;
+      end
+      $display("INFO %0d counter reads while the counters moved, closest snapshot %0.1f ns inside its limit", reads,
+               closest);
+      wait_idle(50000, "counter reads while counting");
+      check_counters("counters read while counting");
+    endtask
+
+    // With the core idle and out of reset every node holds a counter read for the same handshake, so
+    // every counter read takes the same number of ring cycles.
+    static task automatic check_counter_read_time();
+      logic [41:0] reply;
+      int cycles;
+      int expected;
+      bit returned;
+      ring_access(1'b0, 0, RegCount0, 32'h0, 0, 1'b1, 64, reply, expected, returned);
+      if (!returned) fail("counter read of an idle core did not return");
+      $display("INFO counter reads of an idle core return in %0d ring cycles", expected);
+      for (int node = 0; node < 6; node++) begin
+        for (int address = RegCount0; address <= RegLatency; address++) begin
+          for (int round = 0; round < 2; round++) begin
+            ring_access(1'b0, node, address, 32'h0, 0, 1'b1, 64, reply, cycles, returned);
+            if (!returned) fail("counter read of an idle core did not return");
+            check_reply(reply, 1'b0, node, address, cycles, "counter read of an idle core");
+            if (cycles != expected)
+              fail($sformatf("counter read of node %0d address %0d took %0d ring cycles, others %0d", node, address,
+                             cycles, expected));
+          end
+        end
+      end
+    endtask
+
     static task automatic check_counters_zero(input string what);
       for (int node = 0; node < 6; node++)
         for (int address = RegCount0; address <= RegLatency; address++)
@@ -961,24 +1057,38 @@ module nrm_tb;
       bit fault;
       load_case("latency");
       ready_mode = ReadyAlways;
+
       for (int c = 0; c < 5; c++) begin
         send_one(c, $sformatf("latency chunk %0d", c));
 
-        // lookup, at most 15 cycles
+        // lookup, 10 cycles
         ring_read(1, RegLatency, value, fault);
-        if (fault || value == 0 || value > 15)
-          fail($sformatf("search LATENCY %0d after chunk %0d, limit 15", value, c));
+        if (fault || value != 10) fail($sformatf("search LATENCY %0d after chunk %0d, expected 10", value, c));
         $display("INFO chunk %0d: search LATENCY %0d", c, value);
 
         // gather, exactly 12 cycles
         ring_expect(0, RegLatency, 12, $sformatf("top LATENCY after chunk %0d", c));
       end
 
-      // child gather of a list view with child data only
+      // Run ends around 2^24, 2^25 and 2^31. Their words hold more than four runs and take more
+      // than one step, so the top's LATENCY is not checked.
+      for (int c = 6; c < 30; c++) begin
+        send_one(c, $sformatf("latency chunk %0d", c));
+        ring_read(1, RegLatency, value, fault);
+        if (fault || value != 10) fail($sformatf("search LATENCY %0d after chunk %0d, expected 10", value, c));
+      end
+
+      // child gather of a list view with child data only, the second time right after the first
+      // pass of another list view
       mode_write_settled(32'h5);
       send_one(5, "latency list view");
       ring_expect(0, RegLatency, 12, "top LATENCY after the list view");
+      send_one(5, "latency list view after a list view");
+      ring_expect(0, RegLatency, 12, "top LATENCY after a list view that follows a list view");
       mode_write_settled(ModeReset);
+
+      // offsets and in-word sums of 16,384 and more
+      send_one(30, "large child sizes");
       check_counters("latency");
     endtask
 
@@ -1376,10 +1486,14 @@ module nrm_tb;
       if (sends[seq].candidates != 2) fail("list view did not follow MODE with reserved bits set");
       mode_write_settled(ModeReset);
 
+      check_counter_read_time();
+
       // counters after traffic
       for (int c = 0; c < 6; c++) send_queue.push_back(c);
       wait_idle(50000, "counter traffic");
       check_counters("ring counters");
+
+      read_moving_counters();
 
       // M2: MODE changes while chunks stream, every chunk follows exactly one value
       ready_mode = ReadyStalls;
@@ -1622,6 +1736,7 @@ module nrm_tb;
         else if (ring_wait) begin
           ring_reply = ring_out_data;
           ring_reply_edge = ring_edges;
+          ring_reply_time = $realtime;
           ring_wait = 1'b0;
           ring_got = 1'b1;
         end
@@ -1645,6 +1760,7 @@ module nrm_tb;
         else if (ring_wait) begin
           ring_reply = ring_out_data;
           ring_reply_edge = ring_edges;
+          ring_reply_time = $realtime;
           ring_wait = 1'b0;
           ring_got = 1'b1;
         end else begin
@@ -1701,7 +1817,8 @@ module nrm_tb;
 
     // about four times each run's length
     case (test_name)
-      "workload", "overlap", "latency": watchdog_ns = 30000.0;
+      "workload", "overlap": watchdog_ns = 30000.0;
+      "latency": watchdog_ns = 60000.0;
       "gather": watchdog_ns = 80000.0;
       "ring": watchdog_ns = 150000.0;
       "resets": watchdog_ns = 220000.0;

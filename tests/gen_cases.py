@@ -233,6 +233,23 @@ def case_latency():
     case.add(run_end(rng, 3, [40], 5, 20), "single run end")
     pairs = random_pairs(rng, 2, 64, 32, 32, 64)
     case.add(list_view(rng, 2, pairs, 32), "child gather, isolated list view")
+
+    # Short runs on both sides of a power of two, so that run ends, word ends and the slice offset
+    # differ only below that bit. The leading runs move the crossing through every window entry.
+    for boundary in (1 << 24, 1 << 25, 1 << 31):
+        for lead in range(4):
+            for width_log2 in (0, 3):
+                runs = [boundary - 96 - lead] + [1] * lead
+                while sum(runs) < boundary + 96:
+                    runs.append(rng.randint(1, 7))
+                runs.append(boundary + 400 - sum(runs))
+                case.add(run_end(rng, width_log2, runs, boundary - 64, 128),
+                         f"run ends around 2^{boundary.bit_length() - 1}, lead {lead}, width {1 << width_log2}")
+
+    # In-word size sums and offsets of 16,384 and more
+    pairs = [(0, 20000), (40, 1), (41, 2), (43, 3), (46, 4), (50, 5), (55, 6), (61, 7),
+             (100, 9000), (9100, 9000), (0, 300), (5, 0), (7, 16384), (16384, 16384), (3, 1), (1, 32767)]
+    case.add(list_view(rng, 0, pairs, 1024), "child sizes that sum to 16,384 and more within one word")
     return case
 
 
@@ -308,6 +325,8 @@ def case_ring():
         case.add(random_chunk(rng, 30, encoding=model.RUN_END, kinds=["full", "random"]), "run ends")
     runs = random_runs(rng, 1024, 1, 3)
     case.add(run_end(rng, 2, runs, 40, 200, data_words=1024), "1,153 input beats, ingress_enable falls while it loads")
+    runs = random_runs(rng, 1024, 4, 8)
+    case.add(run_end(rng, 3, runs, 0, 6144), "1,536 output beats while counters are read")
     return case
 
 
