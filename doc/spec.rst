@@ -125,12 +125,17 @@ overlaps the end of the data load. The engine then searches by successive approx
 rows, one bit of the row number in each of eight steps, and reads the row it found once more.
 
 Each step is one cycle. It starts at the macro's clock pin, goes through the macro read of one
-row, four 32-bit compares against ``offset`` and the next-address select, and ends at the macro's
-``addr_in``. There is no register between the select and the macro, because one would make each
+row, a 32-bit compare against ``offset`` and the next-address select, and ends at the macro's
+``addr_in``. The row's last run end can come from bank A or from either striped macro of bank B,
+so each source has its own compare, and the result is picked after the compares rather than the
+128-bit row before them. Each compare is the carry out of ``run_end + ~offset``, built as the top
+carry column of a Kogge-Stone network (five levels), with ``~offset`` taken into a register when
+the lookup starts. There is no register between the select and the macro, because one would make each
 step two cycles. At step ``b`` (7 down to 0) the row read is ``r + 2^b - 1``, where ``r`` is the
 number of rows already known to end at or below ``offset``. If that row's last run end is at most
 ``offset``, ``r`` becomes ``r + 2^b``. Both next addresses are formed ahead of the compare, so the
-compare only selects. Rows at or beyond ``ceil(index_count / 4)``, and entries beyond
+compare only selects. Each macro has its own final address mux, whose late select is the compare
+result, so the select drives one gate in front of each ``addr_in``. Rows at or beyond ``ceil(index_count / 4)``, and entries beyond
 ``index_count``, count as larger than any offset and are not read. After the eight steps, the final
 read of row ``r`` and its four compares give ``i``.
 
@@ -186,8 +191,8 @@ source byte above ``d``, its tag is one below the section's first output word, a
 no bytes for that word (see Merge).
 
 The second pass starts while the first is finishing, so that child data follows the last offsets
-word without a gap. The merge holds up to 16 offsets words, so the first pass can run ahead of the
-egress. The second pass starts once the first has at most 10 row reads left. When the mode emits no
+word without a gap. The merge's item buffer lets the first pass run up to nine offsets words ahead of
+the egress. The second pass starts once the first has at most 10 row reads left. When the mode emits no
 offsets (``list_format = 1``), the first pass still runs to find the child section's length, and the
 second pass starts with its last read instead, because its first piece would otherwise wait in the
 merge for the lane section item and miss the 12-cycle gather latency. The first two rows of the
@@ -237,7 +242,7 @@ Lane
 ----
 
 A lane has its bank of four macros, the replicator and aligner, the gather queue of
-``GATHER_DEPTH`` (16) entries, its ring node and its write buffer. The queue sits after the aligner
+``GATHER_DEPTH`` (9) entries, its ring node and its write buffer. The queue sits after the aligner
 and is bypassed when empty. A lane returns a request credit each time a piece leaves it, and the
 search partition never has more requests outstanding at a lane than the lane has queue entries,
 so the lane never stalls a read. Piece bytes outside the mask are sent as 0, because the merge ORs
@@ -298,7 +303,7 @@ section "Control ring").
 Merge
 -----
 
-The merge has a receive buffer of six pieces for each lane, an item buffer of 16 items, a window
+The merge has a receive buffer of four pieces for each lane, an item buffer of nine items, a window
 of four open output words and the egress register slice.
 
 Each cycle, the piece at the head of each lane's receive buffer is written into the window, if
@@ -320,7 +325,7 @@ last beat of one chunk from the first beat of the next.
 Every lane delivers its pieces in order of their tags, because the search partition issues requests
 in order. The oldest open word therefore always gets its pieces, and the window cannot deadlock.
 Tags are 9 bits wide. The newest issued word is at most about 110 words ahead of the oldest open
-one (four lanes of 22 pieces in flight, 16 offsets words and the window), well within 512.
+one (four lanes of 13 pieces in flight, nine offsets words and the window), well within 512.
 
 Credit loops
 ------------
@@ -339,7 +344,7 @@ returning credit in the cycle it arrives, which takes one cycle off their round 
      - Credits
      - Note
    * - Ingress to lane writes (``wr_*``, ``credit_wr``)
-     - about 5 cycles
+     - about 6 cycles
      - 4 a lane
      - A lane takes one row in four beats. Credit returns after the SRAM write.
    * - Ingress to loader (``load_*``, ``credit_load``)
@@ -347,17 +352,18 @@ returning credit in the cycle it arrives, which takes one cycle off their round 
      - 4
      - Slowed to half rate by bank A's two writes a beat.
    * - Search to lane (``req_*``, ``credit_req``)
-     - about 10 cycles
-     - ``GATHER_DEPTH``
-     - Covers the lane pipeline (7 cycles) and the return.
+     - 9 cycles
+     - ``GATHER_DEPTH``, 9
+     - Covers the lane pipeline (7 cycles) and the return. At 8 a single-lane stream loses one
+       beat in nine.
    * - Lane to merge (``word_*``, ``credit_word``)
-     - about 4 cycles
-     - 6 a lane
+     - 4 cycles
+     - 4 a lane
      - One lane can deliver a piece every cycle.
    * - Search to merge (``ofs_*``, ``credit_ofs``)
-     - about 4 cycles
-     - 16
-     - Deep enough to let the first list pass run ahead of the egress.
+     - about 9 cycles
+     - 9
+     - Counted from the first pass's read, where the credit is taken, to its return.
 
 Control ring and modes
 ----------------------
