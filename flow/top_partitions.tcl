@@ -12,7 +12,8 @@ foreach index {0 1 2} {
   place_macro -macro_name u_lane$index -location [list $x $north_row] -orientation R0
   [$block findInst u_lane$index] setPlacementStatus FIRM
 }
-place_macro -macro_name u_search -location [list $west_edge $bottom_row] -orientation R0
+set y [expr {$bottom_row + max($lane_height, $search_height) - $search_height}]
+place_macro -macro_name u_search -location [list $west_edge $y] -orientation R0
 [$block findInst u_search] setPlacementStatus FIRM
 set x [expr {$west_edge + $search_width + $channel}]
 set y [expr {$bottom_row + max($lane_height, $search_height) - $lane_height}]

@@ -1,0 +1,73 @@
+source flow/setup.tcl
+source flow/stage_figures.tcl
+read_db $out/6_3_detail_route.odb
+set ::clock_tree_built 1
+read_constraints constraints/$level.func.sdc
+source $platform/setRC.tcl
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Fill every row. Decap cells are left out, since added after routing they can break spacing to
+# the wires.
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+global_connect
+check_placement -verbose
+
+# Every signal net with a load must be routed, and every supply pin joined.
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] ne "NULL"} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    puts "unrouted net [$net getName]"
+    incr unrouted
+  }
+}
+if {$unrouted > 0} {
+  error "$unrouted nets are not routed"
+}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      error "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $out/reports/6_final_$net.rpt
+}
+
+# Database, DEF and netlist
+write_db $out/6_final.odb
+write_def $out/6_final.def
+write_verilog -remove_cells {FILLER*} $out/6_final.v
+
+# GDS, streamed from the DEF with the platform's layer map and the kit's cells kept as instances.
+# The technology file names its LEFs relative to the DEF's folder, or the vias are lost.
+set lefs [list $platform/lef/asap7_tech_1x_201209.lef]
+foreach vt {R L SL} {
+  lappend lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+lappend lefs $platform/lef/fakeram_256x64.lef $platform/lef/fakeram_256x128.lef
+exec python3 $::env(FLOW_HOME)/util/generate_klayout_tech.py --template $platform/KLayout/asap7.lyt \
+  --output $out/klayout.lyt --reference-dir $out --lef-files {*}$lefs
+
+# The SRAMs have no layout in the kit and stay empty cells.
+set ::env(GDS_ALLOW_EMPTY) {fakeram_.*}
+set cell_layouts {}
+foreach vt {R L SL} {
+  lappend cell_layouts $platform/gds/asap7sc7p5t_28_${vt}_220121a.gds
+}
+exec klayout -zz -rd design_name=$level -rd in_def=$out/6_final.def -rd in_files=$cell_layouts \
+  -rd seal_file= -rd out_file=$out/6_final.gds -rd tech_file=$out/klayout.lyt -rd layer_map= \
+  -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
+
+# Final timing on extracted parasitics, each corner read on its own
+define_process_corner -ext_model_index 0 $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/6_final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/6_final.spef
+}
+report_stage_figures 6_final

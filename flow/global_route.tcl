@@ -1,0 +1,53 @@
+source flow/setup.tcl
+source flow/stage_figures.tcl
+read_db $out/6_1_cts.odb
+set ::clock_tree_built 1
+read_constraints constraints/$level.func.sdc
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+
+# Partitions route on M2 to M5 and keep M6 and up for the top.
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) 0.25
+
+# Overflow stops the stage, since the detailed router would not close it.
+proc route_globally {args} {
+  utl::teeStringBegin
+  set failed [catch {global_route {*}$args} message]
+  set log [utl::teeStringEnd]
+  if {$failed} {
+    error "global route: $message"
+  }
+  set overflow 0
+  if {[regexp -line {^Total\s.*\s(\d+)\s*$} $log -> overflow] && $overflow > 0} {
+    error "global route: overflow $overflow"
+  }
+  return $overflow
+}
+
+pin_access
+set overflow [route_globally -congestion_report_file $out/reports/6_2_congestion.rpt]
+
+# Electrical and timing repair on routed parasitics, each followed by legal placement and an
+# incremental route of the nets that moved
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+set overflow [route_globally -end_incremental]
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 40
+global_route -start_incremental
+detailed_placement
+set overflow [route_globally -end_incremental \
+  -congestion_report_file $out/reports/6_2_congestion_repaired.rpt]
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_stage_figures 6_2_global_route [list overflow $overflow]
+write_guides $out/6_2_global_route.guide
+write_db $out/6_2_global_route.odb

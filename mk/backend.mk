@@ -1,0 +1,72 @@
+# Clock tree, routing, finishing and hand-off views of a partition
+
+# Clock tree and repair
+CLOCK_LATENCY ?= 330
+SETUP_MARGIN ?= 10
+HOLD_MARGIN ?= 5
+
+# Routing
+ROUTING_LAYERS ?= M2-M5
+CLOCK_LAYERS ?= M4-M5
+ROUTE_SETUP_LIMIT ?= -30
+ROUTE_HOLD_LIMIT ?= -5
+
+export CLOCK_LATENCY SETUP_MARGIN HOLD_MARGIN ROUTING_LAYERS CLOCK_LAYERS ROUTE_SETUP_LIMIT ROUTE_HOLD_LIMIT
+
+FINAL_VIEWS := $(OUT)/final/$(LEVEL).lef $(OUT)/final/$(LEVEL).v \
+  $(foreach corner,slow typical fast,$(OUT)/final/$(LEVEL).$(corner).lib $(OUT)/final/$(LEVEL).$(corner).spef)
+
+.PHONY: cts global_route route finish final_views
+cts: $(OUT)/6_1_cts.odb
+global_route: $(OUT)/6_2_global_route.odb
+route: $(OUT)/6_3_detail_route.odb
+finish: $(OUT)/6_final.odb
+final_views: $(FINAL_VIEWS)
+
+# Clock tree
+$(OUT)/cts.hash: $(OUT)/5_detail_place.odb FORCE
+	@$(STAMP) $@ $< flow/setup.tcl flow/stage_figures.tcl flow/cts.tcl $(CONSTRAINTS) \
+	  --setting CLOCK_LATENCY=$(CLOCK_LATENCY) --setting SETUP_MARGIN=$(SETUP_MARGIN) \
+	  --setting HOLD_MARGIN=$(HOLD_MARGIN) --setting ROUTING_LAYERS=$(ROUTING_LAYERS) \
+	  --setting CLOCK_LAYERS=$(CLOCK_LAYERS)
+
+$(OUT)/6_1_cts.odb: $(OUT)/cts.hash
+	$(OPENROAD) -log $(OUT)/logs/6_1_cts.log flow/cts.tcl
+
+# Global route
+$(OUT)/global_route.hash: $(OUT)/6_1_cts.odb FORCE
+	@$(STAMP) $@ $< flow/setup.tcl flow/stage_figures.tcl flow/global_route.tcl $(CONSTRAINTS) \
+	  --setting SETUP_MARGIN=$(SETUP_MARGIN) --setting HOLD_MARGIN=$(HOLD_MARGIN) \
+	  --setting ROUTING_LAYERS=$(ROUTING_LAYERS) --setting CLOCK_LAYERS=$(CLOCK_LAYERS)
+
+$(OUT)/6_2_global_route.odb: $(OUT)/global_route.hash
+	$(OPENROAD) -log $(OUT)/logs/6_2_global_route.log flow/global_route.tcl
+
+# Detailed route, started only when timing at global route is nearly met
+$(OUT)/detail_route.hash: $(OUT)/6_2_global_route.odb FORCE
+	@$(STAMP) $@ $< flow/setup.tcl flow/stage_figures.tcl flow/detail_route.tcl $(CONSTRAINTS) \
+	  --setting ROUTING_LAYERS=$(ROUTING_LAYERS) --setting ROUTE_SETUP_LIMIT=$(ROUTE_SETUP_LIMIT) \
+	  --setting ROUTE_HOLD_LIMIT=$(ROUTE_HOLD_LIMIT)
+
+$(OUT)/6_3_detail_route.odb: $(OUT)/detail_route.hash
+	$(OPENROAD) -log $(OUT)/logs/6_3_detail_route.log flow/detail_route.tcl
+
+# Fill, final checks, database, netlist and GDS
+$(OUT)/finish.hash: $(OUT)/6_3_detail_route.odb FORCE
+	@$(STAMP) $@ $< flow/setup.tcl flow/stage_figures.tcl flow/finish.tcl $(CONSTRAINTS)
+
+$(OUT)/6_final.odb $(OUT)/6_final.def $(OUT)/6_final.v $(OUT)/6_final.gds &: $(OUT)/finish.hash
+	$(OPENROAD) -log $(OUT)/logs/6_final.log flow/finish.tcl
+
+# Hand-off views, one corner a session
+$(OUT)/final_views.hash: $(OUT)/6_final.odb FORCE
+	@$(STAMP) $@ $< flow/final_views.tcl constraints/$(LEVEL).func.sdc
+
+$(OUT)/final/$(LEVEL).lef $(OUT)/final/$(LEVEL).v $(OUT)/final/$(LEVEL).slow.lib $(OUT)/final/$(LEVEL).slow.spef &: $(OUT)/final_views.hash
+	VIEW_CORNER=slow $(OPENROAD) -log $(OUT)/logs/7_views_slow.log flow/final_views.tcl
+
+$(OUT)/final/$(LEVEL).typical.lib $(OUT)/final/$(LEVEL).typical.spef &: $(OUT)/final_views.hash
+	VIEW_CORNER=typical $(OPENROAD) -log $(OUT)/logs/7_views_typical.log flow/final_views.tcl
+
+$(OUT)/final/$(LEVEL).fast.lib $(OUT)/final/$(LEVEL).fast.spef &: $(OUT)/final_views.hash
+	VIEW_CORNER=fast $(OPENROAD) -log $(OUT)/logs/7_views_fast.log flow/final_views.tcl
