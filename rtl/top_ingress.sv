@@ -88,11 +88,12 @@ module top_ingress (
     end
   end
 
+  // The skid register loads whenever it is empty, which keeps the late advance off its enables.
   always_ff @(posedge clk) begin
     if (main_free) begin
       main_data <= skid_valid ? skid_data : s_axis_tdata;
     end
-    if (!main_free && accept) begin
+    if (!skid_valid) begin
       skid_data <= s_axis_tdata;
     end
   end
@@ -299,11 +300,13 @@ module top_ingress (
   end
 
   // One data register feeds the loader and every lane, because a beat goes to one of them.
-  // The descriptor is the header with bank, half and list format in its reserved bits.
+  // The descriptor is the header with bank, half and list format in its reserved bits. The
+  // register loads in every cycle, so that the late take decision drives only the valid bits.
+  // Its receivers read it only beside a valid.
   always_ff @(posedge clk) begin
-    if (take_header) begin
+    if (phase == Header) begin
       beat_data <= {main_data[255:162], list_format, main_data[159:147], half, bank, main_data[143:0]};
-    end else if (take_index || take_data) begin
+    end else begin
       beat_data <= main_data;
     end
   end

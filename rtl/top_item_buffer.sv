@@ -1,7 +1,9 @@
 // Merge item buffer. Items from the search partition pass an input register and wait in one of
 // nine rows, oldest first. A lane section item is rewritten on the way in, so that the merge
 // finds its word count less one in data[30:0], the keep of its last word in keep, and whether it
-// has one or two words in last and double.
+// has one or two words in last and double. The kind, last and keep of the oldest item are also
+// held in a head register, loaded a cycle ahead, so that the merge's send decision starts from
+// flops.
 
 module top_item_buffer (
   input  logic         clk,
@@ -74,21 +76,25 @@ module top_item_buffer (
   assign stored_double = words_less_one == 31'd1;
 
   // Buffer pointers
+  // The follow pointer is the row behind the oldest item, that is the read pointer plus one.
   logic [PointerWidth-1:0] write_pointer;
   logic [PointerWidth-1:0] read_pointer;
+  logic [PointerWidth-1:0] follow_pointer;
   logic [CountWidth-1:0]   count;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
+      follow_pointer <= PointerWidth'(1);
       count <= '0;
     end else begin
       if (in_valid) begin
         write_pointer <= write_pointer == PointerWidth'(Depth - 1) ? '0 : write_pointer + 1'b1;
       end
       if (item_pop) begin
-        read_pointer <= read_pointer == PointerWidth'(Depth - 1) ? '0 : read_pointer + 1'b1;
+        read_pointer <= follow_pointer;
+        follow_pointer <= follow_pointer == PointerWidth'(Depth - 1) ? '0 : follow_pointer + 1'b1;
       end
       count <= count + CountWidth'(in_valid) - CountWidth'(item_pop);
     end
@@ -117,8 +123,39 @@ module top_item_buffer (
   end
 
   // Oldest item
+  // The head register takes the row behind the oldest item when that one leaves, or the item
+  // being written when no row is behind it. Its select does not wait for the pop.
+  logic [1:0]   follow_kind;
+  logic         follow_last;
+  logic [31:0]  follow_keep;
+  logic [1:0]   head_kind;
+  logic         head_last;
+  logic [31:0]  head_keep;
+  logic         head_load;
+
+  assign {follow_last, follow_keep} = row[follow_pointer][290:258];
+  assign follow_kind = row[follow_pointer][1:0];
+  assign head_load = item_pop || count == '0;
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      if (count >= CountWidth'(2)) begin
+        head_kind <= follow_kind;
+        head_last <= follow_last;
+        head_keep <= follow_keep;
+      end else begin
+        head_kind <= in_kind;
+        head_last <= stored_last;
+        head_keep <= stored_keep;
+      end
+    end
+  end
+
   assign item_valid = count != '0;
-  assign {item_double, item_last, item_keep, item_data, item_kind} = row[read_pointer];
+  assign item_kind = head_kind;
+  assign item_last = head_last;
+  assign item_keep = head_keep;
+  assign {item_double, item_data} = {row[read_pointer][291], row[read_pointer][257:2]};
 
   // Credits to the search partition
   logic [CountWidth-1:0] credits_owed;

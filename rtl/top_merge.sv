@@ -47,31 +47,48 @@ module top_merge (
   logic [3:0]        piece_valid;
   logic [3:0][255:0] piece_data;
   logic [3:0][31:0]  piece_mask;
-  logic [3:0][8:0]   piece_tag;
+  logic [3:0][1:0]   piece_slot;
   logic [3:0][4:0]   piece_rot;
   logic [3:0]        piece_this;
   logic [3:0]        piece_next;
+  logic [3:0]        piece_this_open;
+  logic [3:0]        piece_next_open;
   logic [3:0]        piece_taken;
+
+  // Window slots
+  // Slot s holds the open word whose number is s modulo 4. open_high[s] keeps bits 8:2 of that
+  // number, open_high_up[s] the same plus one for the word that replaces it, and open_high_below
+  // is open_high[0] less one, for a piece that ends in slot 0.
+  logic [3:0][6:0] open_high;
+  logic [3:0][6:0] open_high_up;
+  logic [6:0]      open_high_below;
+  logic [3:0]      slot_clear;
 
   for (genvar k = 0; k < 4; k++) begin : g_lane
     top_receive u_receive (
-      .clk         (clk),
-      .rst_n       (reset_n),
-      .scan_en     (scan_en),
-      .word_valid  (word_valid[k]),
-      .word_data   (word_data[k]),
-      .word_mask   (word_mask[k]),
-      .word_tag    (word_tag[k]),
-      .word_rot    (word_rot[k]),
-      .credit_word (credit_word[k]),
-      .piece_valid (piece_valid[k]),
-      .piece_data  (piece_data[k]),
-      .piece_mask  (piece_mask[k]),
-      .piece_tag   (piece_tag[k]),
-      .piece_rot   (piece_rot[k]),
-      .piece_this  (piece_this[k]),
-      .piece_next  (piece_next[k]),
-      .piece_taken (piece_taken[k])
+      .clk             (clk),
+      .rst_n           (reset_n),
+      .scan_en         (scan_en),
+      .word_valid      (word_valid[k]),
+      .word_data       (word_data[k]),
+      .word_mask       (word_mask[k]),
+      .word_tag        (word_tag[k]),
+      .word_rot        (word_rot[k]),
+      .credit_word     (credit_word[k]),
+      .open_high       (open_high),
+      .open_high_up    (open_high_up),
+      .open_high_below (open_high_below),
+      .slot_clear      (slot_clear),
+      .piece_valid     (piece_valid[k]),
+      .piece_data      (piece_data[k]),
+      .piece_mask      (piece_mask[k]),
+      .piece_slot      (piece_slot[k]),
+      .piece_rot       (piece_rot[k]),
+      .piece_this      (piece_this[k]),
+      .piece_next      (piece_next[k]),
+      .piece_this_open (piece_this_open[k]),
+      .piece_next_open (piece_next_open[k]),
+      .piece_taken     (piece_taken[k])
     );
   end
 
@@ -104,25 +121,27 @@ module top_merge (
   );
 
   // Window state
-  logic [8:0]        head;
+  logic [1:0]        head;
   logic [3:0][255:0] window_data;
   logic [3:0][31:0]  window_arrived;
 
   // Open words for each piece
-  logic [3:0][8:0]  distance_this;
-  logic [3:0][8:0]  distance_next;
-  logic [3:0][1:0]  slot_this;
-  logic [3:0][1:0]  slot_next;
+  // A piece's bytes for an open word are ORed into its slot in every cycle that the piece waits,
+  // not only when it is taken. Pieces never overlap, so the repeats change nothing, and the write
+  // enables come from the open flags alone instead of the take decision.
+  logic [3:0][3:0]  this_open;
+  logic [3:0][3:0]  next_open;
   logic [3:0][31:0] below_rot;
 
   for (genvar k = 0; k < 4; k++) begin : g_open
-    assign distance_this[k] = piece_tag[k] - head;
-    assign distance_next[k] = piece_tag[k] + 9'd1 - head;
-    assign slot_this[k] = piece_tag[k][1:0];
-    assign slot_next[k] = piece_tag[k][1:0] + 2'd1;
+    for (genvar s = 0; s < 4; s++) begin : g_slot
+      assign this_open[k][s] = piece_this_open[k] && piece_slot[k] == 2'(s);
+      assign next_open[k][s] = piece_next_open[k] && piece_slot[k] == 2'(s - 1);
+    end
+
     assign piece_taken[k] = piece_valid[k]
-                            && (!piece_this[k] || distance_this[k] < 9'd4)
-                            && (!piece_next[k] || distance_next[k] < 9'd4);
+                            && (!piece_this[k] || piece_this_open[k])
+                            && (!piece_next[k] || piece_next_open[k]);
 
     always_comb begin
       for (int p = 0; p < 32; p++) begin
@@ -138,8 +157,8 @@ module top_merge (
   for (genvar k = 0; k < 4; k++) begin : g_write
     for (genvar s = 0; s < 4; s++) begin : g_slot
       for (genvar p = 0; p < 32; p++) begin : g_byte
-        assign write_byte[k][s][p] = piece_taken[k] && piece_mask[k][p]
-                                     && (below_rot[k][p] ? slot_next[k] == 2'(s) : slot_this[k] == 2'(s));
+        assign write_byte[k][s][p] = piece_valid[k] && reset_n && piece_mask[k][p]
+                                     && (below_rot[k][p] ? next_open[k][s] : this_open[k][s]);
         assign write_data[k][s][8*p +: 8] = piece_data[k][8*p +: 8] & {8{write_byte[k][s][p]}};
       end
     end
@@ -158,6 +177,7 @@ module top_merge (
   logic [31:0] head_arrived;
   logic        head_complete;
   logic        output_free;
+  logic        offsets_item;
   logic        send_lane;
   logic        send_offsets;
   logic        end_chunk;
@@ -176,12 +196,13 @@ module top_merge (
   assign lane_word = section_active || section_start;
   assign word_last = section_active ? section_last : item_last;
   assign word_keep = !word_last ? '1 : section_active ? section_keep : item_keep;
-  assign head_arrived = window_arrived[head[1:0]];
+  assign head_arrived = window_arrived[head];
   assign head_complete = &(head_arrived | ~word_keep);
   assign output_free = !out_valid || egress_ready;
 
   assign send_lane = lane_word && head_complete && output_free;
-  assign send_offsets = !section_active && item_valid && item_kind == 2'd0 && output_free;
+  assign offsets_item = !section_active && item_valid && item_kind == 2'd0;
+  assign send_offsets = offsets_item && output_free;
   assign end_chunk = !section_active && item_valid && item_kind[1] && !out_valid && !egress_busy;
   assign send = send_lane || send_offsets;
   assign item_pop = send_offsets || send_lane && section_start || end_chunk;
@@ -189,32 +210,48 @@ module top_merge (
   // Window update
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      head <= 9'd0;
+      head <= 2'd0;
     end else if (send) begin
-      head <= head + 9'd1;
+      head <= head + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      open_high_below <= 7'h7f;
+    end else if (slot_clear[0]) begin
+      open_high_below <= open_high[0];
     end
   end
 
   for (genvar s = 0; s < 4; s++) begin : g_slot
-    logic         clear;
+    logic         window_clear;
     logic [255:0] merged_data;
     logic [31:0]  merged_arrived;
 
-    assign clear = send && head[1:0] == 2'(s);
-
-    assign merged_arrived = (clear ? 32'd0 : window_arrived[s])
-                            | write_byte[0][s] | write_byte[1][s] | write_byte[2][s] | write_byte[3][s];
-    assign merged_data = (clear ? 256'd0 : window_data[s])
-                         | write_data[0][s] | write_data[1][s] | write_data[2][s] | write_data[3][s];
+    assign slot_clear[s] = send && head == 2'(s);
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
-        window_arrived[s] <= 32'd0;
-        window_data[s] <= 256'd0;
-      end else begin
-        window_arrived[s] <= merged_arrived;
-        window_data[s] <= merged_data;
+        open_high[s] <= 7'd0;
+        open_high_up[s] <= 7'd1;
+      end else if (slot_clear[s]) begin
+        open_high[s] <= open_high_up[s];
+        open_high_up[s] <= open_high_up[s] + 7'd1;
       end
+    end
+
+    // The reset clears the window through the slot clear, and the byte writes are held off
+    // meanwhile. A reset term of its own would be a second tree to all 1,152 window flops.
+    assign window_clear = slot_clear[s] || !reset_n;
+    assign merged_arrived = (window_clear ? 32'd0 : window_arrived[s])
+                            | write_byte[0][s] | write_byte[1][s] | write_byte[2][s] | write_byte[3][s];
+    assign merged_data = (window_clear ? 256'd0 : window_data[s])
+                         | write_data[0][s] | write_data[1][s] | write_data[2][s] | write_data[3][s];
+
+    always_ff @(posedge clk) begin
+      window_arrived[s] <= merged_arrived;
+      window_data[s] <= merged_data;
     end
   end
 
@@ -242,6 +279,8 @@ module top_merge (
   end
 
   // Merge output register
+  // The fields load whenever the register is free, whether or not a word is sent, so that the
+  // late send decision drives only the valid bit. The egress ignores them while the valid is low.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       out_valid <= 1'b0;
@@ -249,20 +288,18 @@ module top_merge (
       out_last <= 1'b0;
       out_user <= 2'd0;
       out_first <= 1'b0;
-    end else if (send) begin
-      out_valid <= 1'b1;
-      out_keep <= send_offsets ? item_keep : word_keep;
+    end else if (output_free) begin
+      out_valid <= send;
+      out_keep <= offsets_item ? item_keep : word_keep;
       out_last <= word_last;
-      out_user <= send_offsets ? 2'd1 : section_active ? section_user : item_data[41:40];
+      out_user <= offsets_item ? 2'd1 : section_active ? section_user : item_data[41:40];
       out_first <= section_start;
-    end else if (egress_ready) begin
-      out_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (send) begin
-      out_data <= send_offsets ? item_data : window_data[head[1:0]];
+    if (output_free) begin
+      out_data <= offsets_item ? item_data : window_data[head];
     end
   end
 
