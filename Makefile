@@ -104,3 +104,4 @@ $(OUT)/$(LEVEL).fast.lib: $(OUT)/views.hash
 # Project checks and the CI entry
 include mk/checks.mk
 include mk/backend.mk
+include mk/clock.mk

@@ -33,20 +33,21 @@ set_input_delay {*}$outside -min 0 [get_ports m_axis_tready]
 
 # Scan chains of clk
 #
-# The scan ports come from the chip's test controller, as far away as the stream sources. Each
-# level's ring chain is its highest-numbered one (9, 17 and 27 to 57 in steps of 10) and is
-# timed with the ring ports.
+# The chip samples the scan ports only in shift mode, whose constraints give them 5 ns. In
+# functional mode they carry no data, and a partition's chain passes straight through the top, so
+# they keep only a 100 ps outside budget here to stay timed. Each level's ring chain is its
+# highest-numbered one (15, 23 and 33 to 63 in steps of 10) and is timed with the ring ports.
 set core_scan_inputs {}
 set core_scan_outputs {}
-for {set index 0} {$index < 58} {incr index} {
-  if {$index ni {9 17 27 37 47 57}} {
+for {set index 0} {$index < 64} {incr index} {
+  if {$index ni {15 23 33 43 53 63}} {
     lappend core_scan_inputs [get_ports "scan_in\[$index\]"]
     lappend core_scan_outputs [get_ports "scan_out\[$index\]"]
   }
 }
-set_input_delay {*}$outside -max 420 $core_scan_inputs
+set_input_delay {*}$outside -max 100 $core_scan_inputs
 set_input_delay {*}$outside -min 0 $core_scan_inputs
-set_output_delay {*}$outside -max 420 $core_scan_outputs
+set_output_delay {*}$outside -max 100 $core_scan_outputs
 set_output_delay {*}$outside -min 0 $core_scan_outputs
 
 # Scan enable
@@ -60,8 +61,8 @@ set_false_path -hold -from [get_ports scan_en]
 
 # Control ring
 set outside [at_mean_arrival ring_clk]
-set ring_inputs [get_ports {ring_in_* scan_in[9] scan_in[17] scan_in[27] scan_in[37] scan_in[47] scan_in[57]}]
-set ring_outputs [get_ports {ring_out_* scan_out[9] scan_out[17] scan_out[27] scan_out[37] scan_out[47] scan_out[57]}]
+set ring_inputs [get_ports {ring_in_* scan_in[15] scan_in[23] scan_in[33] scan_in[43] scan_in[53] scan_in[63]}]
+set ring_outputs [get_ports {ring_out_* scan_out[15] scan_out[23] scan_out[33] scan_out[43] scan_out[53] scan_out[63]}]
 set_input_delay {*}$outside -max 2500 $ring_inputs
 set_input_delay {*}$outside -min 0 $ring_inputs
 set_output_delay {*}$outside -max 2500 $ring_outputs

@@ -29,8 +29,8 @@ set_output_delay {*}$outside -max 5000 [get_ports {s_axis_tready m_axis_tdata* m
 set_output_delay {*}$outside -min 0 [get_ports {s_axis_tready m_axis_tdata* m_axis_tkeep* m_axis_tlast m_axis_tuser* m_axis_tvalid}]
 set core_scan_inputs {}
 set core_scan_outputs {}
-for {set index 0} {$index < 58} {incr index} {
-  if {$index ni {9 17 27 37 47 57}} {
+for {set index 0} {$index < 64} {incr index} {
+  if {$index ni {15 23 33 43 53 63}} {
     lappend core_scan_inputs [get_ports "scan_in\[$index\]"]
     lappend core_scan_outputs [get_ports "scan_out\[$index\]"]
   }
@@ -42,8 +42,8 @@ set_output_delay {*}$outside -min 0 $core_scan_outputs
 
 # Control ring
 set outside [at_mean_arrival scan_ring_clk]
-set ring_inputs [get_ports {ring_in_* scan_in[9] scan_in[17] scan_in[27] scan_in[37] scan_in[47] scan_in[57]}]
-set ring_outputs [get_ports {ring_out_* scan_out[9] scan_out[17] scan_out[27] scan_out[37] scan_out[47] scan_out[57]}]
+set ring_inputs [get_ports {ring_in_* scan_in[15] scan_in[23] scan_in[33] scan_in[43] scan_in[53] scan_in[63]}]
+set ring_outputs [get_ports {ring_out_* scan_out[15] scan_out[23] scan_out[33] scan_out[43] scan_out[53] scan_out[63]}]
 set_input_delay {*}$outside -max 5000 $ring_inputs
 set_input_delay {*}$outside -min 0 $ring_inputs
 set_output_delay {*}$outside -max 5000 $ring_outputs

@@ -103,7 +103,7 @@ driven by a ``BUFx2_ASAP7_75t_R`` and every output as loaded with 10 fF.
      - 2.5 ns
    * - ``scan_in``, ``scan_out`` of the ``clk`` chains
      - ``clk``
-     - 420 ps
+     - 100 ps (the pins are used only in shift mode)
    * - ``scan_in``, ``scan_out`` of the ``ring_clk`` chains
      - ``ring_clk``
      - 2.5 ns
@@ -133,15 +133,15 @@ most 1,000 flops. Each level's highest-numbered chain is its ``ring_clk`` chain,
    * - ``scan_in`` and ``scan_out`` bits
      - Level
      - ``ring_clk`` chain
-   * - 9:0
+   * - 15:0
      - ``nrm_top``
-     - 9
-   * - 17:10
+     - 15
+   * - 23:16
      - ``u_search``
-     - 17
-   * - ``10k+27`` to ``10k+18``
+     - 23
+   * - ``10k+33`` to ``10k+24``
      - ``u_lane0`` to ``u_lane3`` (lane ``k``)
-     - ``10k+27``
+     - ``10k+33``
 
 Views
 -----

@@ -79,11 +79,12 @@ Top-level ports
    * - ``scan_en``
      - in
      - Scan enable. Held low in functional mode.
-   * - ``scan_in[57:0]``
+   * - ``scan_in[63:0]``
      - in
-     - Scan chain inputs. Bits 9:0 feed the top's own chains, 17:10 the search partition and
-       ``10*k+27:10*k+18`` lane ``k``.
-   * - ``scan_out[57:0]``
+     - Scan chain inputs. Bits 15:0 feed the top's own chains, 23:16 the search partition and
+       ``10*k+33:10*k+24`` lane ``k``. The highest bit of each level's slice is its ring-clock
+       chain.
+   * - ``scan_out[63:0]``
      - out
      - Scan chain outputs, numbered as ``scan_in``.
 

@@ -170,7 +170,7 @@ report_cts -out_file $out/reports/6_1_cts.tree.txt
 # and the cap on the buffer count is raised. The area share is in the report.
 repair_design
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_passes 5
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 40
 detailed_placement
 check_placement -verbose

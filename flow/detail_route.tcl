@@ -19,12 +19,10 @@ if {$setup < $::env(ROUTE_SETUP_LIMIT) || $hold < $::env(ROUTE_HOLD_LIMIT)} {
 }
 
 # Detailed route
-lassign [split $::env(ROUTING_LAYERS) -] bottom top
-set_routing_layers -signal $::env(ROUTING_LAYERS)
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
 file delete -force $out/reports/6_3_route_drc.rpt
 utl::teeStringBegin
-detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
-  -output_drc $out/reports/6_3_route_drc.rpt -output_maze $out/logs/6_3_maze.log \
+detailed_route -output_drc $out/reports/6_3_route_drc.rpt -output_maze $out/logs/6_3_maze.log \
   -drc_report_iter_step 10 -verbose 1
 set log [utl::teeStringEnd]
 

@@ -80,6 +80,22 @@ tapcell -distance $tap_distance \
   -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x 1.0 -halo_width_y 1.0
 
+# Keep-outs. Cells stay 1.08 um (four rows) clear of every macro, as the taps do, so that the
+# macros' pin edges keep room for pin access.
+set keepout [expr {round(1.08 * [$block getDbUnitsPerMicron])}]
+set core [$block getCoreArea]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x0 [expr {max([$box xMin] - $keepout, [$core xMin])}]
+  set y0 [expr {max([$box yMin] - $keepout, [$core yMin])}]
+  set x1 [expr {min([$box xMax] + $keepout, [$core xMax])}]
+  set y1 [expr {min([$box yMax] + $keepout, [$core yMax])}]
+  odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+}
+
 # Pins
 source flow/pins.tcl
 

@@ -12,16 +12,20 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) 0.25
 
-# Overflow stops the stage, since the detailed router would not close it.
+# The router stops on overflow by itself, since it runs without -allow_congestion. The figure is
+# read from its final congestion report, which the capture would otherwise hide.
 proc route_globally {args} {
   utl::teeStringBegin
-  set failed [catch {global_route {*}$args} message]
+  set failed [catch {global_route -verbose {*}$args} message]
   set log [utl::teeStringEnd]
+  puts $log
   if {$failed} {
     error "global route: $message"
   }
-  set overflow 0
-  if {[regexp -line {^Total\s.*\s(\d+)\s*$} $log -> overflow] && $overflow > 0} {
+  if {![regexp -line {^Total\s.*\s(\d+)\s*$} $log -> overflow]} {
+    return "none reported"
+  }
+  if {$overflow > 0} {
     error "global route: overflow $overflow"
   }
   return $overflow
@@ -39,7 +43,7 @@ detailed_placement
 set overflow [route_globally -end_incremental]
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_passes 5
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 40
 global_route -start_incremental
 detailed_placement

@@ -45,7 +45,7 @@ $(OUT)/6_2_global_route.odb: $(OUT)/global_route.hash
 # Detailed route, started only when timing at global route is nearly met
 $(OUT)/detail_route.hash: $(OUT)/6_2_global_route.odb FORCE
 	@$(STAMP) $@ $< flow/setup.tcl flow/stage_figures.tcl flow/detail_route.tcl $(CONSTRAINTS) \
-	  --setting ROUTING_LAYERS=$(ROUTING_LAYERS) --setting ROUTE_SETUP_LIMIT=$(ROUTE_SETUP_LIMIT) \
+	  --setting ROUTING_LAYERS=$(ROUTING_LAYERS) --setting CLOCK_LAYERS=$(CLOCK_LAYERS) --setting ROUTE_SETUP_LIMIT=$(ROUTE_SETUP_LIMIT) \
 	  --setting ROUTE_HOLD_LIMIT=$(ROUTE_HOLD_LIMIT)
 
 $(OUT)/6_3_detail_route.odb: $(OUT)/detail_route.hash

@@ -27,6 +27,7 @@ test:
 
 # Floorplan and scan targets
 check-targets:
+	scripts/check_targets.py $(BUILD)/$(LEVEL)/2_floorplan.odb
 	scripts/check_targets.py $(CHECK_ODB)
 
 check-targets-bad:

@@ -32,9 +32,9 @@ module nrm_top (
 
   input  logic         scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [57:0]  scan_in,
+  input  logic [63:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [57:0]  scan_out
+  output logic [63:0]  scan_out
 );
 
   // Reset synchronizers
@@ -240,8 +240,8 @@ module nrm_top (
     .ring_out_valid (hop_valid[1]),
     .ring_out_data  (hop_data[1]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[17:10]),
-    .scan_out       (scan_out[17:10])
+    .scan_in        (scan_in[23:16]),
+    .scan_out       (scan_out[23:16])
   );
 
   // Lanes
@@ -280,8 +280,8 @@ module nrm_top (
     .ring_out_valid (hop_valid[2]),
     .ring_out_data  (hop_data[2]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[27:18]),
-    .scan_out       (scan_out[27:18])
+    .scan_in        (scan_in[33:24]),
+    .scan_out       (scan_out[33:24])
   );
 
   nrm_lane u_lane1 (
@@ -319,8 +319,8 @@ module nrm_top (
     .ring_out_valid (hop_valid[3]),
     .ring_out_data  (hop_data[3]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[37:28]),
-    .scan_out       (scan_out[37:28])
+    .scan_in        (scan_in[43:34]),
+    .scan_out       (scan_out[43:34])
   );
 
   nrm_lane u_lane2 (
@@ -358,8 +358,8 @@ module nrm_top (
     .ring_out_valid (hop_valid[4]),
     .ring_out_data  (hop_data[4]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[47:38]),
-    .scan_out       (scan_out[47:38])
+    .scan_in        (scan_in[53:44]),
+    .scan_out       (scan_out[53:44])
   );
 
   nrm_lane u_lane3 (
@@ -397,11 +397,11 @@ module nrm_top (
     .ring_out_valid (hop_valid[5]),
     .ring_out_data  (hop_data[5]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[57:48]),
-    .scan_out       (scan_out[57:48])
+    .scan_in        (scan_in[63:54]),
+    .scan_out       (scan_out[63:54])
   );
 
   // Own scan chains are stitched by the flow
-  assign scan_out[9:0] = 10'd0;
+  assign scan_out[15:0] = 16'd0;
 
 endmodule

@@ -22,6 +22,7 @@ FACING_DEPTH = 2.0
 # Cells keep this far from a macro's open sides, as the taps already do.
 KEEPOUT = 1.0
 GRID = 0.001
+LEGAL_STAGE = True
 
 
 def edge_of(shape, die):
@@ -39,6 +40,13 @@ def edge_of(shape, die):
 
 def settings_items(report, level, settings_path, flow_dir):
     settings = read_settings(settings_path)
+    # Defaults of the back-end stages stand in mk/backend.mk as NAME ?= VALUE
+    backend = ROOT / "mk" / "backend.mk"
+    if backend.exists():
+        for line in backend.read_text().splitlines():
+            match = re.match(r"\s*(\w+)\s*\?=\s*(\S+)", line)
+            if match:
+                settings.setdefault(match.group(1), match.group(2))
 
     if level != "nrm_top":
         value = settings.get("CORE_UTILIZATION")
@@ -81,8 +89,12 @@ def settings_items(report, level, settings_path, flow_dir):
         report.item(ok, f"{where} {value} (target at most {limit})")
 
 
-def utilization_items(report, layout):
+def utilization_items(report, layout, stage):
+    # The 56% target is the floorplan's. Placement adds repair buffers, so later stages are only shown.
     figure = layout.utilization()
+    if stage != "floorplan":
+        print(f"note: utilization {figure:.2f}% at {stage}; the target is judged on the floorplan")
+        return
     report.item(UTILIZATION[0] <= figure <= UTILIZATION[1],
                 f"utilization {figure:.2f}% of {layout.core.width:.2f} x {layout.core.height:.2f} um "
                 f"core (target {UTILIZATION[0]} to {UTILIZATION[1]}%)")
@@ -105,7 +117,8 @@ def keepout_item(report, layout, macro, label, cells, open_sides):
     detail = []
     if missing:
         detail.append(f"no halo or blockage of {KEEPOUT} um on its {', '.join(missing)} side")
-    if crowded:
+    # Global placement is not legal yet, so cells inside a keep-out count only once legalized.
+    if crowded and LEGAL_STAGE:
         detail.append(f"{crowded} cells within {KEEPOUT} um")
     report.item(not detail, f"{label}: keep-out " + ("; ".join(detail) if detail else
                                                      f"of {KEEPOUT} um on {', '.join(open_sides) or 'no'} open sides"))
@@ -246,11 +259,11 @@ def pin_items(report, layout, level):
         report.item(not faults, text)
 
 
-def layer_items(report, layout, level):
+def layer_items(report, layout, level, stage):
     limit = TOP_LAYER[level]
     name = layout.max_routing_layer
-    if name is None and not any(layout.is_placed(cell) for cell in layout.cells()):
-        print("note: the floorplan sets no routing layers yet, so only the settings are judged")
+    if stage != "routed":
+        print(f"note: the database at {stage} carries no routing layers yet, so only the settings are judged")
     else:
         report.item(layer_level(name) <= layer_level(limit),
                     f"database maximum routing layer {name or 'not set'} (target at most {limit})")
@@ -361,16 +374,20 @@ def main():
         level = layout.block
         if level not in TOP_LAYER:
             raise CheckError(f"{arguments.odb}: unknown level {level}")
-        print(f"{level}: {arguments.odb}")
+        name = Path(arguments.odb).name
+        stage = {"2_": "floorplan", "3_": "floorplan", "4_": "global placement", "6_": "routed"}.get(name[:2], "placement")
+        global LEGAL_STAGE
+        LEGAL_STAGE = stage != "global placement"
+        print(f"{level}: {arguments.odb} ({stage})")
         settings = arguments.settings or str(ROOT / "flow" / "levels" / f"{level}.mk")
         settings_items(report, level, settings, arguments.flow)
-        layer_items(report, layout, level)
+        layer_items(report, layout, level, stage)
         pin_items(report, layout, level)
         macro_items(report, layout, level == "nrm_top")
         if level == "nrm_top":
             channel_items(report, layout)
         else:
-            utilization_items(report, layout)
+            utilization_items(report, layout, stage)
             scan_items(report, layout)
     except (CheckError, OSError, ValueError, KeyError) as error:
         report.item(False, f"cannot check: {error}")

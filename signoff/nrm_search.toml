@@ -19,6 +19,38 @@ workload = "test=workload"
 from_ns = "stream_start_ns"
 to_ns = "stream_end_ns"
 
+# Port budgets, as the functional constraints set them
+[[timing.port]]
+name = ["clk", "ring_clk"]
+driver = "BUFx4_ASAP7_75t_R"
+
+# The ring chain's scan bits come ahead of the core chains' buses, since the first match binds.
+[[timing.port]]
+name = ["ring_rst_n", "ring_in_*", "scan_in[7]"]
+input_ns = [0.03, 2.5]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["ring_out_*", "scan_out[7]"]
+output_ns = [0.0, 2.5]
+load_ff = 45
+
+[[timing.port]]
+name = ["rst_n", "load_*", "credit_req*", "credit_ofs", "scan_in"]
+input_ns = [0.03, 0.6]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["credit_load", "req_*", "ofs_*", "scan_out"]
+output_ns = [0.0, 0.6]
+load_ff = 45
+
+# scan_en has only a ten-cycle bound in functional mode and is held in shift mode.
+[[timing.port]]
+name = ["scan_en"]
+input_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_R"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/nrm_search.func.sdc"]

@@ -9,16 +9,16 @@ gds = "build/nrm_top/6_final.gds"
 # Hardened partitions, as built by make views
 [[macro]]
 name = "nrm_lane"
-lef = "build/nrm_lane/nrm_lane.lef"
+lef = "build/nrm_lane/final/nrm_lane.lef"
 gds = "build/nrm_lane/6_final.gds"
-lib = { slow = "build/nrm_lane/nrm_lane.slow.lib", fast = "build/nrm_lane/nrm_lane.fast.lib" }
+lib = { slow = "build/nrm_lane/final/nrm_lane.slow.lib", typical = "build/nrm_lane/final/nrm_lane.typical.lib", fast = "build/nrm_lane/final/nrm_lane.fast.lib" }
 report = "build/signoff/nrm_lane/report.json"
 
 [[macro]]
 name = "nrm_search"
-lef = "build/nrm_search/nrm_search.lef"
+lef = "build/nrm_search/final/nrm_search.lef"
 gds = "build/nrm_search/6_final.gds"
-lib = { slow = "build/nrm_search/nrm_search.slow.lib", fast = "build/nrm_search/nrm_search.fast.lib" }
+lib = { slow = "build/nrm_search/final/nrm_search.slow.lib", typical = "build/nrm_search/final/nrm_search.typical.lib", fast = "build/nrm_search/final/nrm_search.fast.lib" }
 report = "build/signoff/nrm_search/report.json"
 
 # The partitions' memories
@@ -34,6 +34,46 @@ model = ["tb/models/fakeram_256x128.sv"]
 workload = "test=workload"
 from_ns = "stream_start_ns"
 to_ns = "stream_end_ns"
+
+# Port budgets beyond the specification's stream and ring ports
+[[timing.port]]
+name = ["clk", "ring_clk", "rst_n", "ring_rst_n", "scan_en"]
+driver = "BUFx2_ASAP7_75t_R"
+
+# Each level's ring-clock scan chain is timed with the ring ports.
+[[timing.port]]
+name = ["scan_in[15]", "scan_in[23]", "scan_in[33]", "scan_in[43]", "scan_in[53]", "scan_in[63]"]
+modes = ["func"]
+input_ns = [0.0, 2.5]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["scan_out[15]", "scan_out[23]", "scan_out[33]", "scan_out[43]", "scan_out[53]", "scan_out[63]"]
+modes = ["func"]
+output_ns = [0.0, 2.5]
+load_ff = 10
+
+# Scan pins carry data only in shift mode; in functional mode they keep a short budget.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.1]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.1]
+load_ff = 10
+
+# Shift mode: every data port has half the 10 ns shift period outside.
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
 
 [[mode]]
 name = "func"

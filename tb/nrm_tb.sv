@@ -50,8 +50,8 @@ module nrm_tb;
   wire ring_out_valid;
   wire [41:0] ring_out_data;
   logic scan_en = 1'b0;
-  logic [57:0] scan_in = '0;
-  wire [57:0] scan_out;
+  logic [63:0] scan_in = '0;
+  wire [63:0] scan_out;
 
   nrm_top dut (
     .clk(clk),

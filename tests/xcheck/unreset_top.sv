@@ -21,8 +21,8 @@ module xcheck_unreset_top (
   output logic         ring_out_valid,
   output logic [41:0]  ring_out_data,
   input  logic         scan_en,
-  input  logic [57:0]  scan_in,
-  output logic [57:0]  scan_out
+  input  logic [63:0]  scan_in,
+  output logic [63:0]  scan_out
 );
 
   logic top_last;

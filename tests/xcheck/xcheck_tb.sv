@@ -32,8 +32,8 @@ module xcheck_tb;
   logic         ring_out_valid;
   logic [41:0]  ring_out_data;
   logic         scan_en = 1'b0;
-  logic [57:0]  scan_in = '0;
-  logic [57:0]  scan_out;
+  logic [63:0]  scan_in = '0;
+  logic [63:0]  scan_out;
 
   always #(CLK_HALF_PS) clk = ~clk;
   always #(RING_HALF_PS) ring_clk = ~ring_clk;

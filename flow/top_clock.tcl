@@ -1,0 +1,422 @@
+source flow/setup.tcl
+source flow/stage_figures.tcl
+read_db $out/5_detail_place.odb
+read_constraints constraints/$level.func.sdc
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+set database [ord::get_db]
+
+# The H-tree runs on M6 and M7, so clock wires are estimated there
+set_wire_rc -clock -layer M6
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
+
+# Partitions and the clock pins that face the central channel
+set taps {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL" || [[$pin getNet] getName] ne "clk"} {
+    continue
+  }
+  set box [$pin getBBox]
+  set outline [$inst getBBox]
+  set faces_north [expr {abs([$box yMax] - [$outline yMax]) < abs([$box yMin] - [$outline yMin])}]
+  dict set taps [$inst getName] [list [$box xCenter] [$box yCenter] $faces_north]
+}
+if {[dict size $taps] != 5} {
+  error "expected five partition clock pins on clk, found [dict keys $taps]"
+}
+puts "clock taps: [dict keys $taps]"
+
+# The central channel lies between the row whose pins face north and the row whose pins face south
+set south_row {}
+set north_row {}
+dict for {name tap} $taps {
+  if {[lindex $tap 2]} {
+    lappend south_row [$block findInst $name]
+  } else {
+    lappend north_row [$block findInst $name]
+  }
+}
+set channel_bottom [tcl::mathfunc::max {*}[lmap inst $south_row {[$inst getBBox] yMax}]]
+set channel_top [tcl::mathfunc::min {*}[lmap inst $north_row {[$inst getBBox] yMin}]]
+set channel_y [expr {($channel_bottom + $channel_top) / 2}]
+puts [format "central channel: y %.2f to %.2f um" [expr {$channel_bottom / 1e3}] [expr {$channel_top / 1e3}]]
+
+# The clock port and the riser channel: the gap in the south row nearest the port
+set port [$block findBTerm clk]
+lassign [$port getFirstPinLocation] found port_x port_y
+set south_row [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $south_row]
+set riser_x {}
+foreach west [lrange $south_row 0 end-1] east [lrange $south_row 1 end] {
+  set gap_x [expr {([[$west getBBox] xMax] + [[$east getBBox] xMin]) / 2}]
+  if {$riser_x eq "" || abs($gap_x - $port_x) < abs($riser_x - $port_x)} {
+    set riser_x $gap_x
+    set riser_west $west
+  }
+}
+set core [$block getCoreArea]
+set strip_top [tcl::mathfunc::min {*}[lmap inst $south_row {[$inst getBBox] yMin}]]
+puts [format "riser channel at x %.2f um, beside %s" [expr {$riser_x / 1e3}] [$riser_west getName]]
+
+# Buffers from the library: the two strongest clock-class (BUFx*f) buffers of the flops' Vt that
+# are not barred, the stronger for the trunk and branches and the other for the taps
+set strengths {}
+foreach cell [get_lib_cells */BUFx*f_ASAP7_75t_R] {
+  set name [get_name $cell]
+  set barred 0
+  foreach pattern $dont_use_cells {
+    if {[string match $pattern $name]} {
+      set barred 1
+    }
+  }
+  if {!$barred && [regexp {^BUFx(\d+)f_} $name -> strength]} {
+    dict set strengths $name $strength
+  }
+}
+if {[dict size $strengths] < 2} {
+  error "fewer than two usable clock buffers: [dict keys $strengths]"
+}
+lassign [lsort -integer -decreasing -stride 2 -index 1 $strengths] trunk_cell - tap_cell
+puts "H-tree buffers: $trunk_cell, taps $tap_cell"
+
+# One buffer of the tree at a point in a channel or strip, driving a new net. Its origin goes on
+# the site and row grid of the core.
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+set ::clock_buffers {}
+proc add_clock_buffer {name cell x y input} {
+  global block core site_width row_height
+  set master [[ord::get_db] findMaster $cell]
+  set inst [odb::dbInst_create $block $master $name]
+  set x [expr {[$core xMin] + round(($x - [$master getWidth] / 2.0 - [$core xMin]) / $site_width) * $site_width}]
+  set y [expr {[$core yMin] + round(($y - $row_height / 2.0 - [$core yMin]) / $row_height) * $row_height}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  dict set ::clock_buffers $name [list $x $y]
+  return $output
+}
+
+# Trunk: the root buffer in the south strip over the port drives the riser channel up to the
+# centre buffer, where the riser meets the central channel
+set clock_net [$block findNet clk]
+set sinks [$clock_net getITerms]
+set root_y [expr {([$core yMin] + $strip_top) / 2}]
+set root_net [add_clock_buffer htree_root $trunk_cell $port_x $root_y $clock_net]
+set centre_net [add_clock_buffer htree_centre $trunk_cell $riser_x $channel_y $root_net]
+
+# Branches: the centre drives one branch buffer on each side of the riser, placed at the middle
+# of its taps, and each branch drives a tap buffer in the channel beside every clock pin of its
+# side. A tap buffer's parent is remembered for the wire matching below.
+foreach partition [dict keys $taps] {
+  [[$block findInst $partition] findITerm clk] disconnect
+}
+set tap_buffers {}
+foreach side {west east} {
+  set names [dict keys [dict filter $taps script {name tap} {
+    expr {($side eq "west") == ([lindex $tap 0] < $riser_x)}
+  }]]
+  set xs [lmap name $names {lindex [dict get $taps $name] 0}]
+  set branch_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+  set branch_net [add_clock_buffer htree_branch_$side $trunk_cell $branch_x $channel_y $centre_net]
+  foreach name $names {
+    lassign [dict get $taps $name] x y faces_north
+    set y [expr {$y + ($faces_north ? 2000 : -2000)}]
+    set tap_net [add_clock_buffer htree_tap_$name $tap_cell $x $y $branch_net]
+    [[$block findInst $name] findITerm clk] connect $tap_net
+    dict set tap_buffers $name [list htree_tap_$name $branch_x]
+  }
+}
+puts "H-tree: [dict size $clock_buffers] buffers"
+
+# The top's own registers hang on regional branches: one in each side strip and one in the
+# central channel fed by the centre, and one in the south strip fed by the root. Each register and
+# clock gate goes to the nearest. clock_tree_synthesis builds only the nets that it is given, so
+# it leaves the H-tree alone, and the gated nets must be listed too, or the registers behind a
+# clock gate get no tree.
+set partition_boxes [lmap name [dict keys $taps] {[$block findInst $name] getBBox}]
+set west_edge [tcl::mathfunc::min {*}[lmap box $partition_boxes {$box xMin}]]
+set east_edge [tcl::mathfunc::max {*}[lmap box $partition_boxes {$box xMax}]]
+set regions [dict create \
+  west [list [expr {([$core xMin] + $west_edge) / 2}] $channel_y $centre_net] \
+  channel [list [expr {$riser_x + 3000}] $channel_y $centre_net] \
+  east [list [expr {($east_edge + [$core xMax]) / 2}] $channel_y $centre_net] \
+  south [list [expr {$port_x + 5000}] $root_y $root_net]]
+set region_nets {}
+dict for {region place} $regions {
+  lassign $place x y parent
+  dict set region_nets $region [add_clock_buffer htree_top_$region $tap_cell $x $y $parent]
+}
+set gated_nets {}
+foreach iterm $sinks {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set nearest {}
+  dict for {region place} $regions {
+    set distance [expr {abs($x - [lindex $place 0]) + abs($y - [lindex $place 1])}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $region
+      set best $distance
+    }
+  }
+  $iterm disconnect
+  $iterm connect [dict get $region_nets $nearest]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+
+# Arrival of the rising edge at a pin at SS, midway between early and late
+proc arrival_at_slow {pin_name} {
+  sta::worst_slack -max
+  set times [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise]
+  return [sta::time_sta_ui [dict get $times clk slow]]
+}
+
+proc tap_arrivals {} {
+  estimate_parasitics -placement
+  set arrivals {}
+  foreach name [dict keys $::taps] {
+    dict set arrivals $name [arrival_at_slow $name/clk]
+  }
+  return $arrivals
+}
+
+# Wire matching. The shorter branches get their missing length as a detour: each tap buffer moves
+# along the channel away from its parent, which lengthens both its input wire and its stub, until
+# it arrives with the latest tap that has not moved. The step per tap follows the measured delay
+# per micron, damped because siblings share a parent net, and may go back after an overshoot.
+set_propagated_clock [all_clocks]
+set offsets [dict map {name tap} $taps {expr {0.0}}]
+set slopes [dict map {name tap} $taps {expr {1.0}}]
+set previous {}
+for {set round 1} {$round <= 6} {incr round} {
+  set arrivals [tap_arrivals]
+  set spread [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - [tcl::mathfunc::min {*}[dict values $arrivals]]}]
+  puts [format "tap spread at SS, round %d: %.1f ps (%s)" $round $spread \
+    [join [dict values [dict map {name time} $arrivals {format "%s %.1f" $name $time}]] ", "]]
+  if {$spread < 5.0} {
+    break
+  }
+  set latest [tcl::mathfunc::max {*}[dict values [dict filter $arrivals script {name time} {
+    expr {[dict get $offsets $name] == 0}
+  }]]]
+  dict for {name arrival} $arrivals {
+    if {[dict exists $previous $name] && abs([dict get $offsets $name] - [dict get $previous $name offset]) > 0.5} {
+      set slope [expr {($arrival - [dict get $previous $name arrival]) / ([dict get $offsets $name] - [dict get $previous $name offset])}]
+      if {$slope > 0.05} {
+        dict set slopes $name $slope
+      }
+    }
+    dict set previous $name [dict create offset [dict get $offsets $name] arrival $arrival]
+    set offset [expr {max(0.0, [dict get $offsets $name] + 0.7 * ($latest - $arrival) / [dict get $slopes $name])}]
+    dict set offsets $name $offset
+    lassign [dict get $tap_buffers $name] buffer parent_x
+    set inst [$block findInst $buffer]
+    lassign [dict get $clock_buffers $buffer] x y
+    set direction [expr {[lindex [dict get $taps $name] 0] < $parent_x ? -1 : 1}]
+    set x [expr {$x + $direction * round($offset * 1000 / $site_width) * $site_width}]
+    set x [expr {max([$core xMin] + 2000, min([$core xMax] - 4000, $x))}]
+    $inst setLocation $x $y
+  }
+}
+
+# Legalize the tree, then hold it in place
+detailed_placement
+foreach name [dict keys $clock_buffers] {
+  set inst [$block findInst $name]
+  lassign [dict get $clock_buffers $name] x y
+  lassign [$inst getLocation] placed_x placed_y
+  if {$name ni [lmap {tap buffer} $tap_buffers {lindex $buffer 0}]} {
+    set moved [expr {(abs($placed_x - $x) + abs($placed_y - $y)) / 1e3}]
+    if {$moved > 5} {
+      error "$name moved $moved um in legalization"
+    }
+  }
+  foreach partition [dict keys $taps] {
+    set outline [[$block findInst $partition] getBBox]
+    set box [$inst getBBox]
+    if {[$box xMax] > [$outline xMin] && [$box xMin] < [$outline xMax] && [$box yMax] > [$outline yMin] && [$box yMin] < [$outline yMax]} {
+      error "$name lies over $partition"
+    }
+  }
+  $inst setPlacementStatus FIRM
+}
+set arrivals [tap_arrivals]
+set tap_spread [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - [tcl::mathfunc::min {*}[dict values $arrivals]]}]
+set tap_mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / 5.0}]
+
+# Trees of the top's registers and of ring_clk. The net names go over as a plain string, since
+# a Tcl list would escape the brackets in the gated nets' names.
+set tree_nets [lmap net [dict values $region_nets] {$net getName}]
+clock_tree_synthesis -clk_nets [join [list {*}$tree_nets {*}$gated_nets ring_clk] " "] \
+  -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} -root_buf BUFx12f_ASAP7_75t_R \
+  -obstruction_aware -repair_clock_nets
+detailed_placement
+
+# Register clock pins below a net, through buffers, inverters and clock gates
+proc registers_below {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    foreach iterm [$current getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|ICG)} $master]} {
+        set output [[$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] getNet]
+        if {$output ne "NULL" && $output ne $current} {
+          lappend pending $output
+        }
+      } elseif {[regexp {^(SDF|DFF)} $master]} {
+        lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $found
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [arrival_at_slow $pin]}]
+  }
+  return [expr {$total / max(1, [llength $pins])}]
+}
+
+# Common latency. The partitions are built to CLOCK_LATENCY behind their clock pin, so the top's
+# registers are padded to the mean tap arrival plus that figure. The tree builder does not balance
+# the gated subtrees against the free registers, so each subtree that hangs on a regional branch
+# is padded on its own.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set target [expr {$tap_mean + $::env(CLOCK_LATENCY)}]
+set pads 0
+dict for {region net} $region_nets {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set pins [registers_below [[$inst findITerm Y] getNet]]
+    set latency [mean_arrival $pins]
+    lassign [$inst getLocation] pad_x pad_y
+    set step 30.0
+    set count 0
+    while {$target - $latency > $step / 2 && $count < 16} {
+      insert_buffer -load_pins [get_pins [$inst getName]/A] -buffer_cell BUFx4_ASAP7_75t_R \
+        -location [list [expr {$pad_x / 1e3}] [expr {$pad_y / 1e3}]] \
+        -buffer_name htree_pad_$region -net_name htree_pad_${region}_net
+      incr count
+      estimate_parasitics -placement
+      set previous $latency
+      set latency [mean_arrival $pins]
+      set step [expr {max(1.0, $latency - $previous)}]
+    }
+    puts [format "%s: %d registers below %s at SS %.1f ps after %d pad buffers, target %.1f ps" \
+      $region [llength $pins] [$inst getName] $latency $count $target]
+    incr pads $count
+  }
+}
+detailed_placement
+
+# Double width and spacing on the H-tree, from the port to the partition pins
+set rules {}
+foreach layer {M6 M7} {
+  set tech_layer [[$database getTech] findLayer $layer]
+  lappend rules $layer [expr {2 * [$tech_layer getWidth] / 1e3}]
+}
+set spacings {}
+foreach layer {M6 M7} {
+  set tech_layer [[$database getTech] findLayer $layer]
+  lappend spacings $layer [expr {2 * [$tech_layer getSpacing] / 1e3}]
+}
+create_ndr -name htree -width $rules -spacing $spacings
+set htree_nets [list clk]
+foreach name [dict keys $clock_buffers] {
+  if {![string match htree_top_* $name]} {
+    lappend htree_nets ${name}_net
+  }
+}
+foreach net $htree_nets {
+  assign_ndr -ndr htree -net $net
+}
+set_dont_touch [get_cells htree_*]
+
+# Port budgets now count from the built tree
+set ::clock_tree_built 1
+read_constraints constraints/$level.func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set arrivals [tap_arrivals]
+set channel [open $out/reports/6_1_cts.htree.txt w]
+puts $channel [format "%-10s %12s" tap "SS arrival"]
+dict for {name arrival} $arrivals {
+  lassign [dict get $clock_buffers htree_tap_$name] x y
+  puts $channel [format "%-10s %9.1f ps" $name $arrival]
+}
+set tap_spread [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - [tcl::mathfunc::min {*}[dict values $arrivals]]}]
+puts $channel [format "tap spread at SS: %.1f ps" $tap_spread]
+puts $channel [format "top registers at SS: mean %.1f ps" [mean_clock_arrival clk slow]]
+puts $channel "buffer placement:"
+foreach name [lsort [dict keys $clock_buffers]] {
+  lassign [[$block findInst $name] getLocation] x y
+  puts $channel [format "  %-28s %-22s %8.2f %8.2f" $name [[[$block findInst $name] getMaster] getName] [expr {$x / 1e3}] [expr {$y / 1e3}]]
+}
+
+# Registers on stream port paths. Sign-off wants them near the mean arrival, since the port
+# budgets count from it.
+set mean [mean_clock_arrival clk slow]
+set port_registers {}
+foreach pin [get_fanout -from [get_ports {s_axis_t* m_axis_tready}] -endpoints_only -flat] {
+  lappend port_registers [get_full_name [get_cells -of_objects $pin]]
+}
+foreach pin [get_fanin -to [get_ports {s_axis_tready m_axis_t*}] -startpoints_only -flat] {
+  if {[get_property $pin is_port]} {
+    continue
+  }
+  lappend port_registers [get_full_name [get_cells -of_objects $pin]]
+}
+set offsets {}
+foreach register [lsort -unique $port_registers] {
+  set clock_pin [get_pins -quiet $register/CLK]
+  if {$clock_pin ne ""} {
+    lappend offsets [expr {[arrival_at_slow [get_full_name $clock_pin]] - $mean}]
+  }
+}
+puts $channel [format "stream port registers: %d, from %.1f to %.1f ps off the mean" \
+  [llength $offsets] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+close $channel
+puts [exec cat $out/reports/6_1_cts.htree.txt]
+report_clock_skew -scenes slow > $out/reports/6_1_cts.skew.txt
+report_clock_skew -hold -scenes fast >> $out/reports/6_1_cts.skew.txt
+
+# Setup and hold at both corners, as in the partitions
+repair_design
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 40
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage_figures 6_1_cts [list "H-tree" "[dict size $clock_buffers] buffers, tap spread [format %.1f $tap_spread] ps" \
+  "top branch padding" "$pads x BUFx4"]
+write_db $out/6_1_cts.odb

@@ -1,0 +1,47 @@
+# Clock tree of the top: the scripted H-tree, and the flat clock report
+
+ifeq ($(LEVEL),nrm_top)
+# The H-tree runs on M6 and M7 with its own rule. The router has no layer range per net, so the
+# top's clock nets all route there.
+ROUTING_LAYERS := M2-M7
+CLOCK_LAYERS := M6-M7
+
+# This recipe replaces the partitions' clock-tree stage for the top
+$(OUT)/cts.hash: $(OUT)/5_detail_place.odb FORCE
+	@$(STAMP) $@ $< flow/setup.tcl flow/stage_figures.tcl flow/top_clock.tcl $(CONSTRAINTS) $(PARTITION_VIEWS) \
+	  --setting CLOCK_LATENCY=$(CLOCK_LATENCY) --setting SETUP_MARGIN=$(SETUP_MARGIN) \
+	  --setting HOLD_MARGIN=$(HOLD_MARGIN) --setting ROUTING_LAYERS=$(ROUTING_LAYERS) \
+	  --setting CLOCK_LAYERS=$(CLOCK_LAYERS)
+
+$(OUT)/6_1_cts.odb: $(OUT)/cts.hash
+	$(OPENROAD) -log $(OUT)/logs/6_1_cts.log flow/top_clock.tcl
+endif
+
+# Flat clock report at SS. Each partition is timed from its netlist where it has a clock tree,
+# and from its Liberty view otherwise.
+CLOCK_DIR ?= $(BUILD)/nrm_top/clock
+CLOCK_TOP_ODB ?= $(BUILD)/nrm_top/6_1_cts.odb
+CLOCK_PARTITION_ODBS := $(foreach p,nrm_lane nrm_search,$(firstword $(wildcard $(BUILD)/$(p)/6_final.odb $(BUILD)/$(p)/6_1_cts.odb)))
+CLOCK_ENV := PLATFORM_DIR=$(PLATFORM_DIR) BUILD=$(BUILD) PARTITIONS="nrm_lane nrm_search"
+STA := sta -no_init -no_splash -exit -threads $(THREADS)
+
+.PHONY: clock-report clock-report-bad clock-netlists
+
+clock-netlists:
+	@rm -rf $(CLOCK_DIR) && mkdir -p $(CLOCK_DIR)
+	$(CLOCK_ENV) LEVEL=nrm_top CLOCK_DB=$(CLOCK_TOP_ODB) CLOCK_DIR=$(CLOCK_DIR) CLOCK_WIRE_LAYER=M6 \
+	  $(OPENROAD) -log $(CLOCK_DIR)/nrm_top.log scripts/clock_parasitics.tcl
+	$(foreach odb,$(CLOCK_PARTITION_ODBS),$(CLOCK_ENV) LEVEL=$(notdir $(patsubst %/,%,$(dir $(odb)))) \
+	  CLOCK_DB=$(odb) CLOCK_DIR=$(CLOCK_DIR) CLOCK_WIRE_LAYER=M5 \
+	  $(OPENROAD) -log $(CLOCK_DIR)/$(notdir $(patsubst %/,%,$(dir $(odb)))).log scripts/clock_parasitics.tcl &&) true
+
+clock-report: clock-netlists
+	$(CLOCK_ENV) CLOCK_DIR=$(CLOCK_DIR) TOP_DIR=$(CLOCK_DIR) $(STA) scripts/clock_report.tcl | tee $(CLOCK_DIR)/clock_report.txt
+
+# A copy of the top with the tap buffer of u_lane2 moved to the west edge must fail
+clock-report-bad: clock-netlists
+	@mkdir -p $(CLOCK_DIR)/bad
+	GOOD_ODB=$(CLOCK_TOP_ODB) BAD_ODB=$(CLOCK_DIR)/bad/nrm_top.odb $(OPENROAD) -log $(CLOCK_DIR)/bad/bad_tap.log tests/cases/bad_tap_far.tcl
+	$(CLOCK_ENV) LEVEL=nrm_top CLOCK_DB=$(CLOCK_DIR)/bad/nrm_top.odb CLOCK_DIR=$(CLOCK_DIR)/bad CLOCK_WIRE_LAYER=M6 \
+	  $(OPENROAD) -log $(CLOCK_DIR)/bad/nrm_top.log scripts/clock_parasitics.tcl
+	$(call expect_failure,bad_tap,$(CLOCK_ENV) CLOCK_DIR=$(CLOCK_DIR) TOP_DIR=$(CLOCK_DIR)/bad $(STA) scripts/clock_report.tcl,^FAIL  tap spread)
