@@ -22,7 +22,7 @@ same way. Every fault found is listed below with the case that shows it.
      - serious
      - The next chunk loads into the other lane half and the other index bank while the current
        one emits.
-     - ``test=overlap``, rate not yet met (see runs/)
+     - ``test=overlap`` (runs, Gather rates)
    * - O2. Run ends loaded at half rate
      - Bank A takes 128 bits a cycle, so 128 index beats take 256 cycles and the chunk takes 385
        cycles to load.
@@ -36,7 +36,7 @@ same way. Every fault found is listed below with the case that shows it.
      - serious
      - The gather is driven by source word. A lane reads each source word once and tags its
        piece with the output word, and the merge closes a word when all its bytes have arrived.
-     - ``test=gather``, rate not yet met (see runs/)
+     - ``test=gather`` (runs, Gather rates)
    * - O4. Merge credit loop too short
      - With 1-byte values in 8-byte runs, eight words in a row come from one lane. One receive
        register and a four-cycle round trip give 8 bytes a cycle.
@@ -86,14 +86,14 @@ same way. Every fault found is listed below with the case that shows it.
      - serious
      - Areas are sized from flop counts (0.3645 um2 a scan flop, 0.085 um2 any other cell), and
        the outlines are redrawn from the first synthesis.
-     - Synthesis and floorplan runs (cell counts, see runs/)
+     - Synthesis and floorplan runs (runs, Trial synthesis and queue sizing)
    * - B2. Search step ended at a flop setup
      - The macros register their own address with 50 ps of setup. A register between the select
        and the macro makes each step two cycles and the lookup 16 cycles or more.
      - minor
      - The step ends at the macro's ``addr_in``, which leaves 515 to 570 ps for the compares and
        the select.
-     - Lookup step timing at placement (see runs/), and ``test=latency``
+     - Lookup step timing at placement (runs, Search partition timing), and ``test=latency``
    * - C1. A gather could read a lane row before its data was written
      - A write still waiting behind reads in a lane's write buffer has returned its credit, so
        the data-done item goes out and the first request reads the previous chunk's row.
