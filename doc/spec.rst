@@ -438,6 +438,24 @@ Clock gates are ``ICGx*_ASAP7_75t_R`` cells behind the ``clock_gate`` wrapper, w
 their test enable. They gate the storage of the receive buffers, the item buffer, the gather queue
 and the write buffers, which load at most one entry a cycle.
 
+Clock tree
+----------
+
+The top's clock is an H-tree on M6 and M7 from the ``clk`` pin at the middle of the south edge,
+with one tap at each partition's clock pin on the central channel. The partitions' own trees are
+built to one latency (330 ps at SS), and the top's tree to the taps takes about 200 ps, so a
+partition register sees its clock about 530 ps after the pin.
+
+Measured from the pin, that latency would leave an egress output 937.5 - 28 - 375 - 530 = 4.5 ps
+for its clock-to-output, and an ingress input that may change from 0 ps would need over 500 ps of
+hold delay. The stream ports' outside delays therefore count from the mean clock arrival at their
+own registers, which is how sign-off times them, and the chip balances the clocks of the DMA and
+the consumer against that arrival, which the block's Liberty view gives. To keep the latency that
+the chip must match short, the stream port registers hang on an early branch of the top's tree at
+about 350 ps, and the rest of the top's registers are held within the 100 ps skew limit of the
+partitions' registers. The budgets are timed with propagated clocks after the tree is built, with
+the constraints read again at that point, in both modes at both corners.
+
 Sustained output
 ----------------
 
