@@ -80,9 +80,9 @@ tapcell -distance $tap_distance \
   -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x 1.0 -halo_width_y 1.0
 
-# Keep-outs. Cells stay 1.08 um (four rows) clear of every macro, as the taps do, so that the
+# Keep-outs. Cells stay 1 um clear of every macro, as the taps do, so that the
 # macros' pin edges keep room for pin access.
-set keepout [expr {round(1.08 * [$block getDbUnitsPerMicron])}]
+set keepout [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
 set core [$block getCoreArea]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {

@@ -25,6 +25,9 @@ source $platform/setRC.tcl
 # Clock nets are estimated on the layer that the level's tree is built for
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 
+# Clock nets are estimated only once the clocks are propagated
+set_propagated_clock [all_clocks]
+
 # Physical-only cells have no timing view
 set physical {}
 foreach inst [[ord::get_db_block] getInsts] {

@@ -30,7 +30,8 @@ proc view_latency {file} {
   }
   set found {}
   foreach kind {min max} {
-    if {![regexp "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\) \\{\\s*values\\(\"(\[0-9.]+)\"\\)" $body -> value]} {
+    set pattern [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
+    if {![regexp $pattern $body -> value]} {
       error "$file gives no ${kind}_clock_tree_path for clk"
     }
     lappend found $value
@@ -93,10 +94,24 @@ if {[catch {
   set_propagated_clock [all_clocks]
   sta::worst_slack -max
 
-  # Taps at the partitions' clock pins
   set taps {}
+  # Taps at the partitions' clock pins. A netlist's pin is hierarchical and has no timing node,
+  # so its tap is read at the first cell inside that the pin drives.
   dict for {instance master} $instances {
-    dict set taps $instance [arrival [get_pins $instance/clk]]
+    if {[dict exists $views $master]} {
+      dict set taps $instance [arrival [get_pins $instance/clk]]
+      continue
+    }
+    set times {}
+    foreach pin [get_pins -quiet -of_objects [get_nets $instance/clk]] {
+      if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "input"} {
+        lappend times [arrival $pin]
+      }
+    }
+    if {$times eq ""} {
+      error "nothing inside $instance is driven by its clk pin"
+    }
+    dict set taps $instance [tcl::mathfunc::min {*}$times]
   }
   puts "tap arrivals at SS:"
   dict for {instance time} $taps {
