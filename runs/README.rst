@@ -117,4 +117,5 @@ Records
 - mutants.rst: the mutation test's survivors and the checks that answer them.
 - search_timing.rst and top_timing.rst: retiming after placement.
 - placement.rst: partition placement and the first clock trees.
+- htree.rst: the first H-tree at the top and its flat clock report.
 - pictures/: layout pictures of each level.

@@ -8,8 +8,8 @@ one x32 LPDDR5X-8533 channel. The block is a top level (`nrm_top`) with four lan
 
 ![nrm_lane after detailed placement](runs/pictures/nrm_lane_placed.png)
 
-The design is **not signed off**. Every level is placed on its designed floorplan; clock trees and
-routing are being brought up, and no level has had a full sign-off run yet.
+The design is **not signed off**. Every level is placed on its designed floorplan. Clock trees
+and routing are being brought up, and no level has had a full sign-off run yet.
 
 ## Targets and results
 
@@ -25,8 +25,8 @@ routing are being brought up, and no level has had a full sign-off run yet.
 | Global-placement setup WNS at SS, `nrm_top` | within about 47 ps | -82.7 ps (missed) | runs/top_timing.rst |
 | Cells, all levels | about 110,000 | about 165,000 (missed) | runs/trial_synthesis.rst |
 | Utilization of the partitions at floorplan | 56% | 55.6% lane, 55.7% search | runs/placement.rst |
-| Tap arrival spread at SS | at most 20 ps | not measured yet | |
-| Insertion delay, skew | at most 595 ps, 100 ps | partition trees 323 to 332 ps; top not built | runs/placement.rst |
+| Tap arrival spread at SS | at most 20 ps | 4.9 ps, first H-tree on a placed copy | runs/htree.rst |
+| Insertion delay, skew | at most 595 ps, 100 ps | 664.7 ps and 136.1 ps (missed) | runs/htree.rst |
 | Hold buffers | under 10% of cell area | 7.5% (lane, global route) | runs/placement.rst |
 | SLVT share | at most 35% of cells | 0.8% (lane) | runs/placement.rst |
 | Static IR drop | 0.6% partition, 1.4% top | not measured yet | |
