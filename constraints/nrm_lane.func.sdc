@@ -30,7 +30,7 @@ source /opt/signoff/sdc.tcl
 # 28 ps of uncertainty: 937.5 - 28 - 310 = 600 ps outside, in either direction. The fastest
 # sender reaches our pin at least 30 ps after the edge (clock to output and driver at FF).
 set outside [at_mean_arrival clk]
-set core_inputs [get_ports {rst_n lane_id* wr_* req_* credit_word}]
+set core_inputs [get_ports {rst_n wr_* req_* credit_word}]
 set core_outputs [get_ports {credit_wr credit_req word_*}]
 
 # The core chains, numbered below the ring chain
@@ -55,7 +55,8 @@ set_false_path -hold -from [get_ports scan_en]
 #
 # A ring hop crosses one channel like a core port, on a 5 ns clock, so each side keeps half.
 set outside [at_mean_arrival ring_clk]
-set ring_inputs [get_ports {ring_rst_n ring_in_*}]
+# lane_id is static and is registered on ring_clk by the ring node, so it is timed with the ring.
+set ring_inputs [get_ports {ring_rst_n lane_id* ring_in_*}]
 set ring_outputs [get_ports {ring_out_*}]
 
 # The ring chain, numbered last

@@ -27,7 +27,7 @@ source /opt/signoff/sdc.tcl
 
 # Core interfaces, half the shift cycle on each side
 set outside [at_mean_arrival scan_clk]
-set core_inputs [get_ports {rst_n lane_id* wr_* req_* credit_word}]
+set core_inputs [get_ports {rst_n wr_* req_* credit_word}]
 set core_outputs [get_ports {credit_wr credit_req word_*}]
 
 # The core chains, numbered below the ring chain
@@ -41,7 +41,8 @@ set_output_delay {*}$outside -min 0 $core_outputs
 
 # Ring hop
 set outside [at_mean_arrival scan_ring_clk]
-set ring_inputs [get_ports {ring_rst_n ring_in_*}]
+# lane_id is static and is registered on ring_clk by the ring node, so it is timed with the ring.
+set ring_inputs [get_ports {ring_rst_n lane_id* ring_in_*}]
 set ring_outputs [get_ports {ring_out_*}]
 
 # The ring chain, numbered last

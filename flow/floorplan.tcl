@@ -47,9 +47,11 @@ set tap_distance 25
 set tap_width 0.108
 set utilization $::env(CORE_UTILIZATION)
 set margin 1.08
+set margin_y $margin
 
+# Rounded to the database unit, so that a snapped size does not lose a row to rounding
 proc snap {value pitch} {
-  return [expr {ceil($value / $pitch - 1e-6) * $pitch}]
+  return [format %.3f [expr {ceil($value / $pitch - 1e-6) * $pitch}]]
 }
 
 if {$level eq "nrm_top"} {
@@ -62,14 +64,18 @@ if {$level eq "nrm_top"} {
   set tap_area [expr {$rows * ($core_width / $tap_distance + 2) * $tap_width * $row_height}]
   set core_area [expr {($cell_area + $macro_area + $tap_area) / $utilization}]
   set core_width [snap [expr {sqrt($core_area / $aspect)}] $site_width]
-  set core_height [snap [expr {$core_width * $aspect}] $row_height]
+  # The fakeram pins lie on the M4 tracks only when a macro's y origin is a multiple of 0.048 um.
+  # Rows need multiples of 0.27 um, so the core's bottom and height are whole groups of eight rows
+  # (2.16 um, 45 tracks), and macros flush with either edge are on the track grid.
+  set margin_y [expr {8 * $row_height}]
+  set core_height [snap [expr {$core_width * $aspect}] [expr {8 * $row_height}]]
   set die_width [expr {$core_width + 2 * $margin}]
-  set die_height [expr {$core_height + 2 * $margin}]
+  set die_height [expr {$core_height + 2 * $margin_y}]
 }
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+  -core_area [list $margin $margin_y [expr {$margin + $core_width}] [expr {$margin_y + $core_height}]]
 source $platform/openRoad/make_tracks.tcl
 
 # Macros by data flow, then taps around them

@@ -27,7 +27,7 @@ driver = "BUFx4_ASAP7_75t_R"
 
 # The ring chain's scan bits come ahead of the core chains' buses, since the first match binds.
 [[timing.port]]
-name = ["ring_rst_n", "ring_in_*", "scan_in[9]"]
+name = ["ring_rst_n", "lane_id", "ring_in_*", "scan_in[9]"]
 input_ns = [0.03, 2.5]
 driver = "BUFx4_ASAP7_75t_R"
 
@@ -37,7 +37,7 @@ output_ns = [0.0, 2.5]
 load_ff = 45
 
 [[timing.port]]
-name = ["rst_n", "lane_id", "wr_*", "req_*", "credit_word", "scan_in"]
+name = ["rst_n", "wr_*", "req_*", "credit_word", "scan_in"]
 input_ns = [0.03, 0.6]
 driver = "BUFx4_ASAP7_75t_R"
 
