@@ -98,6 +98,16 @@ reports' own lines, the cause and the fix.
      - none
      - 
      - 4,347
+   * - Lane detailed route, stopped (routing_attempt.rst)
+     - ``3cd043b``
+     - nrm_lane
+     - detailed route, iteration 7
+     - 
+     - 
+     - 
+     - none
+     - 3,093
+     - 4,347
    * - Search clock tree (placement.rst)
      - ``3540e16``
      - nrm_search
@@ -118,4 +128,5 @@ Records
 - search_timing.rst and top_timing.rst: retiming after placement.
 - placement.rst: partition placement and the first clock trees.
 - htree.rst: the first H-tree at the top and its flat clock report.
+- routing_attempt.rst: the first routing of the partitions, stopped, and its cause.
 - pictures/: layout pictures of each level.
