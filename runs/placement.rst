@@ -60,3 +60,32 @@ database, a GDS or a full sign-off run yet.
 After these runs, placement blockages of 1.08 um were added around every macro (commit
 ``0413362``). They change the floorplans, so the figures above are from the floorplans without
 them, and every level must be rebuilt.
+
+Rebuild with keep-outs and macros on the track grid
+---------------------------------------------------
+
+Both partitions were rebuilt from synthesis on commit ``5b6127d`` (``make place LEVEL=nrm_top``,
+8 threads, which places the partitions first). Both place legally, and
+``scripts/check_targets.py`` passes on their floorplans and detailed placements (68 and 71 items).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Core (um)
+     - Utilization at floorplan
+     - Setup WNS at SS
+     - Hold WNS at FF
+     - Cells
+   * - nrm_lane
+     - 76.25 x 153.36
+     - 55.3%
+     - +63.1 ps
+     - -1.6 ps (before the tree)
+     - 24,816
+   * - nrm_search
+     - 141.53 x 142.56
+     - 55.4%
+     - +3.4 ps
+     - +14.9 ps
+     - 35,742

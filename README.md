@@ -20,11 +20,11 @@ and routing are being brought up, and no level has had a full sign-off run yet.
 | Lookup over 1,024 run ends | at most 15 cycles | 10 | bench `test=latency` |
 | Child gather, uncontended | exactly 12 cycles | 12 | bench `test=latency` |
 | Bench, coverage, mutants | all pass, 90% lines and branches | pass at every level | `signoff --only ...,coverage,mutants`, commit `3cd043b` |
-| Placed setup WNS at SS, `nrm_lane` | within about 47 ps | +49.7 ps | runs/placement.rst |
-| Placed setup WNS at SS, `nrm_search` | within about 47 ps | -1.8 ps | runs/search_timing.rst |
+| Placed setup WNS at SS, `nrm_lane` | within about 47 ps | +63.1 ps (commit `5b6127d`) | runs/placement.rst |
+| Placed setup WNS at SS, `nrm_search` | within about 47 ps | +3.4 ps (commit `5b6127d`) | runs/placement.rst |
 | Global-placement setup WNS at SS, `nrm_top` | within about 47 ps | -82.7 ps (missed) | runs/top_timing.rst |
 | Cells, all levels | about 110,000 | about 165,000 (missed) | runs/trial_synthesis.rst |
-| Utilization of the partitions at floorplan | 56% | 55.6% lane, 55.7% search | runs/placement.rst |
+| Utilization of the partitions at floorplan | 56% | 55.3% lane, 55.4% search | runs/placement.rst |
 | Tap arrival spread at SS | at most 20 ps | 4.9 ps, first H-tree on a placed copy | runs/htree.rst |
 | Insertion delay, skew | at most 595 ps, 100 ps | 664.7 ps and 136.1 ps (missed) | runs/htree.rst |
 | Hold buffers | under 10% of cell area | 7.5% (lane, global route) | runs/placement.rst |
