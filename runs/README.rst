@@ -78,6 +78,26 @@ reports' own lines, the cause and the fix.
      - 
      - 
      - 
+   * - Partitions rebuilt (placement.rst)
+     - ``5b6127d``
+     - nrm_lane, nrm_search
+     - detailed placement
+     - +63.1, +3.4
+     - 0, 0
+     - -1.6, +14.9
+     - 
+     - 
+     - 3,614, 4,077
+   * - Top placed (top_timing.rst)
+     - ``5b6127d``
+     - nrm_top
+     - detailed placement
+     - +0.6
+     - 0
+     - -12.0
+     - 
+     - 
+     - 7,569
    * - Lane clock tree (placement.rst)
      - ``3cd043b``
      - nrm_lane

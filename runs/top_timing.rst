@@ -39,3 +39,19 @@ the head word's completeness, ``send``, and the clear of the 288 flops of the se
 the completeness out a cycle ahead would cut it, since the 12-cycle gather leaves no room for a
 pipeline stage there. The same netlist read between -102 ps and -137 ps with different partition
 views, so wire estimates at this stage move the figure by about 40 ps.
+
+Detailed placement of the top
+-----------------------------
+
+With sixteen chains of its own (commit ``5b6127d``), the top was taken through detailed placement
+and scan stitching on the rebuilt partitions, on 8 threads. Setup repair in detailed placement
+closed the rest of the gap::
+
+    4_global_place: setup at SS: WNS -115.1 ps, TNS -18840.5 ps
+    5_detail_place: setup at SS: WNS 0.6 ps, TNS 0.0 ps
+                    hold at FF: WNS -12.0 ps, TNS -793.2 ps   (ideal clocks, before hold repair)
+
+The core is 295.87 x 337.50 um, with the partitions' macros taking 78.5% of it. The top's 13,200
+flops form fifteen chains of 825 flops on ``clk`` and one on ``ring_clk``. The target check
+passed 43 items and failed three channels at 10.00 to 10.01 um, because ``place_macro`` rounds
+each partition onto the routing tracks. The channels are now asked for at 9.9 um.

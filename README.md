@@ -6,7 +6,7 @@ child data of a list-view slice. It runs at 937.5 ps on ASAP7, one 32-byte beat 
 one x32 LPDDR5X-8533 channel. The block is a top level (`nrm_top`) with four lane partitions
 (`nrm_lane`) and one search partition (`nrm_search`), 22 SRAM macros in all.
 
-![nrm_lane after detailed placement](runs/pictures/nrm_lane_placed.png)
+![nrm_top after detailed placement: lanes 0 to 2 above the central channel, the search partition and lane 3 below it](runs/pictures/nrm_top_placed.png)
 
 The design is **not signed off**. Every level is placed on its designed floorplan. Clock trees
 and routing are being brought up, and no level has had a full sign-off run yet.
@@ -22,7 +22,7 @@ and routing are being brought up, and no level has had a full sign-off run yet.
 | Bench, coverage, mutants | all pass, 90% lines and branches | pass at every level | `signoff --only ...,coverage,mutants`, commit `3cd043b` |
 | Placed setup WNS at SS, `nrm_lane` | within about 47 ps | +63.1 ps (commit `5b6127d`) | runs/placement.rst |
 | Placed setup WNS at SS, `nrm_search` | within about 47 ps | +3.4 ps (commit `5b6127d`) | runs/placement.rst |
-| Global-placement setup WNS at SS, `nrm_top` | within about 47 ps | -82.7 ps (missed) | runs/top_timing.rst |
+| Placed setup WNS at SS, `nrm_top` | within about 47 ps | +0.6 ps after detailed placement (-115.1 ps at global placement) | runs/top_timing.rst |
 | Cells, all levels | about 110,000 | about 165,000 (missed) | runs/trial_synthesis.rst |
 | Utilization of the partitions at floorplan | 56% | 55.3% lane, 55.4% search | runs/placement.rst |
 | Tap arrival spread at SS | at most 20 ps | 4.9 ps, first H-tree on a placed copy | runs/htree.rst |
