@@ -54,4 +54,6 @@ closed the rest of the gap::
 The core is 295.87 x 337.50 um, with the partitions' macros taking 78.5% of it. The top's 13,200
 flops form fifteen chains of 825 flops on ``clk`` and one on ``ring_clk``. The target check
 passed 43 items and failed three channels at 10.00 to 10.01 um, because ``place_macro`` rounds
-each partition onto the routing tracks. The channels are now asked for at 9.9 um.
+each partition onto the routing tracks. A rerun with the channels asked for at 9.9 um failed
+detailed placement (DPL-0036), so they stay at 10 um, and the three channels stand as a listed
+miss until the partitions are placed on a grid that keeps them within 10 um.
