@@ -105,3 +105,6 @@ $(OUT)/$(LEVEL).fast.lib: $(OUT)/views.hash
 include mk/checks.mk
 include mk/backend.mk
 include mk/clock.mk
+include mk/flat.mk
+include mk/signoff.mk
+include mk/scan.mk

@@ -112,8 +112,9 @@ same way. Every fault found is listed below with the case that shows it.
      - A port register at the end of a 530 ps tree launches at 530 ps. About 100 ps to the pin
        and 375 ps of outside delay give about 1,005 ps against 937.5 ps.
      - serious
-     - The stream port registers are placed on an early branch of the clock tree, and the port
-       budgets are timed with propagated clocks.
+     - The port budgets count from the mean clock arrival at the port registers and are timed
+       with propagated clocks. The chip matches its stream clocks to that arrival, which the
+       block's Liberty view gives.
      - Sign-off timing after clock tree synthesis, not yet run
    * - C4. Lists held in one lane ran at half rate
      - Lists of 32 bytes whose source words all lie in one lane, with a destination that is not

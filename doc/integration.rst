@@ -39,8 +39,9 @@ Clocks
 In shift mode the chip's clock controller drives the 100 MHz shift clock into both clock pins, so
 the block has no clock mux of its own. The two shift clocks may come from separate outputs with no
 fixed phase between them, and the block treats them as asynchronous. Inside the block the clock
-insertion delay is at most 595 ps. The stream port registers are placed on an early branch of the
-tree, so that the port budgets below hold with propagated clocks.
+insertion delay is at most 595 ps. The port budgets below count from the mean clock arrival at
+the stream port registers, so the chip must match the clocks of the DMA and the consumer to that
+arrival, which the block's Liberty view gives.
 
 Resets
 ------

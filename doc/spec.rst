@@ -443,18 +443,22 @@ Clock tree
 
 The top's clock is an H-tree on M6 and M7 from the ``clk`` pin at the middle of the south edge,
 with one tap at each partition's clock pin on the central channel. The partitions' own trees are
-built to one latency (330 ps at SS), and the top's tree to the taps takes about 200 ps, so a
-partition register sees its clock about 530 ps after the pin.
+built to one latency (285 ps at SS, ``CLOCK_LATENCY``), and the top's tree to the taps takes
+about 280 ps, so a partition register sees its clock about 565 ps after the pin. The top's own
+registers hang on four regional branches of the same root, each padded to that arrival.
 
-Measured from the pin, that latency would leave an egress output 937.5 - 28 - 375 - 530 = 4.5 ps
-for its clock-to-output, and an ingress input that may change from 0 ps would need over 500 ps of
-hold delay. The stream ports' outside delays therefore count from the mean clock arrival at their
-own registers, which is how sign-off times them, and the chip balances the clocks of the DMA and
-the consumer against that arrival, which the block's Liberty view gives. To keep the latency that
-the chip must match short, the stream port registers hang on an early branch of the top's tree at
-about 350 ps, and the rest of the top's registers are held within the 100 ps skew limit of the
-partitions' registers. The budgets are timed with propagated clocks after the tree is built, with
-the constraints read again at that point, in both modes at both corners.
+We first planned 330 ps inside a partition and 200 ps to the taps. The taps came out near 280 ps
+(four buffer stages and about 300 um of wire at SS), and the partitions' trees reach 262 ps (lane)
+and 283 ps (search) before padding, so the common latency was lowered to 285 ps to keep the
+insertion delay under 595 ps.
+
+Measured from the pin, that latency would leave an egress output 937.5 - 28 - 375 - 565 ps, less
+than nothing, for its clock-to-output, and an ingress input that may change from 0 ps would need
+over 500 ps of hold delay. The stream ports' outside delays therefore count from the mean clock
+arrival at their own registers, which is how sign-off times them, and the chip balances the clocks
+of the DMA and the consumer against that arrival, which the block's Liberty view gives. The
+budgets are timed with propagated clocks after the tree is built, with the constraints read again
+at that point, in both modes at both corners.
 
 Sustained output
 ----------------

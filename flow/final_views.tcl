@@ -19,6 +19,9 @@ foreach vt {LVT RVT SLVT} {
 foreach macro {fakeram_256x64 fakeram_256x128} {
   read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
 }
+foreach partition $::env(PARTITIONS) {
+  read_liberty -corner $corner $::env(BUILD)/$partition/final/$partition.$corner.lib
+}
 read_db $out/6_final.odb
 
 # The functional constraints without the port driver, since write_timing_model would count the

@@ -15,6 +15,11 @@ foreach inst [$block getInsts] {
 }
 set macros [lsort -dictionary $macros]
 
+# Stacked macros stand one row group apart. A fakeram's lowest pin lies 48 nm above its bottom
+# edge, too close to an abutting macro for M4 spacing, and a gap of eight rows keeps both on the
+# M4 track grid.
+set stack_gap [expr {8 * $row_height}]
+
 proc macro_size {name} {
   set master [[[ord::get_db_block] findInst $name] getMaster]
   return [list [expr {[$master getWidth] / 1e3}] [expr {[$master getHeight] / 1e3}]]
@@ -35,7 +40,7 @@ switch $level {
     }
     foreach name $macros column {west west east east} row {0 1 0 1} {
       lassign [macro_size $name] width height
-      set y [expr {$core_top - ($row + 1) * $height}]
+      set y [expr {$core_top - ($row + 1) * $height - $row * $stack_gap}]
       if {$column eq "west"} {
         put_macro $name $core_left $y MY
       } else {
@@ -60,9 +65,9 @@ switch $level {
     lassign [macro_size $a0] width_a height_a
     set middle [expr {$core_left + round(($core_right - $core_left) / 2 / $site_width) * $site_width}]
     put_macro $b0 [expr {$middle - $width_b}] $core_bottom R0
-    put_macro $a0 [expr {$middle - $width_a}] [expr {$core_bottom + $height_b}] R0
+    put_macro $a0 [expr {$middle - $width_a}] [expr {$core_bottom + $height_b + $stack_gap}] R0
     put_macro $b1 $middle $core_bottom MY
-    put_macro $a1 $middle [expr {$core_bottom + $height_b}] MY
+    put_macro $a1 $middle [expr {$core_bottom + $height_b + $stack_gap}] MY
     put_macro $b2 $core_left $core_bottom MY
     put_macro $b3 [expr {$core_right - $width_b}] $core_bottom R0
   }

@@ -1,7 +1,7 @@
 # Clock tree, routing, finishing and hand-off views of a partition
 
 # Clock tree and repair
-CLOCK_LATENCY ?= 330
+CLOCK_LATENCY ?= 285
 SETUP_MARGIN ?= 10
 HOLD_MARGIN ?= 5
 

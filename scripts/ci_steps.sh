@@ -25,7 +25,7 @@ step() {
 
 partition_signoff() {
   local level=$1
-  signoff run "signoff/$level.toml" --only lock,design,bench,mutants -j "$SIGNOFF_CORES" --out "$LOGS/$level"
+  signoff run "signoff/$level.toml" --only lock,design,bench,coverage,mutants -j "$SIGNOFF_CORES" --out "$LOGS/$level"
 }
 
 early() {

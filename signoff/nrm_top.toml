@@ -1,4 +1,4 @@
-include = "signoff/nrm_top.limits.toml"
+include = ["signoff/nrm_top.limits.toml", "signoff/nrm_top.bumps.toml"]
 design = "designs/nrm_top.json"
 
 [files]
