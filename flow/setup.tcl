@@ -23,8 +23,14 @@ foreach {corner process} $corners {
   foreach macro {fakeram_256x64 fakeram_256x128} {
     read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
   }
+  # The top places against the partitions' placed views and builds its tree and routes against
+  # their final ones, whose clock latency is the routed partition's.
   foreach partition $::env(PARTITIONS) {
-    read_liberty -corner $corner $::env(BUILD)/$partition/$partition.$corner.lib
+    set view_dir $::env(BUILD)/$partition
+    if {[info exists ::env(PARTITION_VIEW)] && $::env(PARTITION_VIEW) eq "final"} {
+      set view_dir $view_dir/final
+    }
+    read_liberty -corner $corner $view_dir/$partition.$corner.lib
   }
 }
 
