@@ -93,7 +93,7 @@ $(OUT)/5_detail_place.odb: $(OUT)/detail_place.hash
 
 # Partition views for the top, one corner a session
 $(OUT)/views.hash: $(OUT)/5_detail_place.odb FORCE
-	@$(STAMP) $@ $< flow/setup.tcl flow/views.tcl $(CONSTRAINTS)
+	@$(STAMP) $@ $< flow/setup.tcl flow/views.tcl flow/abstract_lef.tcl $(CONSTRAINTS)
 
 $(OUT)/$(LEVEL).lef $(OUT)/$(LEVEL).slow.lib &: $(OUT)/views.hash
 	VIEW_CORNER=slow $(OPENROAD) -log $(OUT)/logs/6_views_slow.log flow/views.tcl

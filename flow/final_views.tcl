@@ -23,6 +23,7 @@ foreach partition $::env(PARTITIONS) {
   read_liberty -corner $corner $::env(BUILD)/$partition/final/$partition.$corner.lib
 }
 read_db $out/6_final.odb
+source flow/abstract_lef.tcl
 
 # The functional constraints without the port driver, since write_timing_model would count the
 # driving cell into every arc and the top drives these pins itself.
@@ -51,6 +52,6 @@ write_timing_model -library_name ${level}_$corner $out/final/$level.$corner.lib
 
 # Abstract and netlist, without fill and taps
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $out/final/$level.lef
+  write_partition_lef $out/final/$level.lef
   write_verilog -remove_cells {FILLER* TAPCELL*} $out/final/$level.v
 }

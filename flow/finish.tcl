@@ -1,15 +1,17 @@
 source flow/setup.tcl
 source flow/stage_figures.tcl
-read_db $out/6_3_detail_route.odb
+read_db $out/6_4_eco.odb
 set ::clock_tree_built 1
 read_constraints constraints/$level.func.sdc
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Fill every row. Decap cells are left out, since added after routing they can break spacing to
-# the wires.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Fill every row, with fillers of each threshold voltage, since the placer fills a gap with the
+# implant of its neighbours. Decap cells are left out, since added after routing they can break
+# spacing to the wires.
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 
@@ -50,6 +52,9 @@ foreach vt {R L SL} {
   lappend lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 lappend lefs $platform/lef/fakeram_256x64.lef $platform/lef/fakeram_256x128.lef
+foreach partition $::env(PARTITIONS) {
+  lappend lefs [file normalize $::env(BUILD)/$partition/$partition.lef]
+}
 exec python3 $::env(FLOW_HOME)/util/generate_klayout_tech.py --template $platform/KLayout/asap7.lyt \
   --output $out/klayout.lyt --reference-dir $out --lef-files {*}$lefs
 
@@ -58,6 +63,9 @@ set ::env(GDS_ALLOW_EMPTY) {fakeram_.*}
 set cell_layouts {}
 foreach vt {R L SL} {
   lappend cell_layouts $platform/gds/asap7sc7p5t_28_${vt}_220121a.gds
+}
+foreach partition $::env(PARTITIONS) {
+  lappend cell_layouts [file normalize $::env(BUILD)/$partition/6_final.gds]
 }
 exec klayout -zz -rd design_name=$level -rd in_def=$out/6_final.def -rd in_files=$cell_layouts \
   -rd seal_file= -rd out_file=$out/6_final.gds -rd tech_file=$out/klayout.lyt -rd layer_map= \

@@ -49,11 +49,10 @@ switch $level {
     }
   }
   nrm_search {
-    # A run-end lookup step reads bank A and the first two macros of bank B and sends its next
-    # address back to all four in the same cycle, so those stand back to back in two columns at
-    # the middle, facing the logic on either side. Bank B's other two macros, read only for
-    # list views, stand on the west and east edges facing inward. All sit on the south edge,
-    # away from the pins on the north edge.
+    # Bank A and the first two macros of bank B stand in two columns on the west and east edges,
+    # facing the lookup logic between them. Bank B's other two macros, read only for list views,
+    # stand back to back at the south end of the middle. M2 and M4 are blocked over a macro, so a
+    # column in the middle would leave no horizontal track for the nets between the two halves.
     set bank_a [lsearch -all -inline -glob $macros *bank_a*]
     set bank_b [lsearch -all -inline -glob $macros *bank_b*]
     if {[llength $bank_a] != 2 || [llength $bank_b] != 4} {
@@ -64,12 +63,12 @@ switch $level {
     lassign [macro_size $b0] width_b height_b
     lassign [macro_size $a0] width_a height_a
     set middle [expr {$core_left + round(($core_right - $core_left) / 2 / $site_width) * $site_width}]
-    put_macro $b0 [expr {$middle - $width_b}] $core_bottom R0
-    put_macro $a0 [expr {$middle - $width_a}] [expr {$core_bottom + $height_b + $stack_gap}] R0
-    put_macro $b1 $middle $core_bottom MY
-    put_macro $a1 $middle [expr {$core_bottom + $height_b + $stack_gap}] MY
-    put_macro $b2 $core_left $core_bottom MY
-    put_macro $b3 [expr {$core_right - $width_b}] $core_bottom R0
+    put_macro $a0 $core_left $core_bottom MY
+    put_macro $b0 $core_left [expr {$core_bottom + $height_a + $stack_gap}] MY
+    put_macro $a1 [expr {$core_right - $width_a}] $core_bottom R0
+    put_macro $b1 [expr {$core_right - $width_b}] [expr {$core_bottom + $height_a + $stack_gap}] R0
+    put_macro $b2 [expr {$middle - $width_b}] $core_bottom R0
+    put_macro $b3 $middle $core_bottom MY
   }
   nrm_top {
     source flow/top_partitions.tcl

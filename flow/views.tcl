@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/abstract_lef.tcl
 read_db $out/5_detail_place.odb
 read_constraints constraints/$level.func.sdc
 source $platform/setRC.tcl
@@ -16,5 +17,5 @@ estimate_parasitics -placement
 write_timing_model -library_name ${level}_$corner $out/$level.$corner.lib
 
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $out/$level.lef
+  write_partition_lef $out/$level.lef
 }

@@ -16,14 +16,16 @@ export CLOCK_LATENCY SETUP_MARGIN HOLD_MARGIN ROUTING_LAYERS CLOCK_LAYERS ROUTE_
 FINAL_VIEWS := $(OUT)/final/$(LEVEL).lef $(OUT)/final/$(LEVEL).v \
   $(foreach corner,slow typical fast,$(OUT)/final/$(LEVEL).$(corner).lib $(OUT)/final/$(LEVEL).$(corner).spef)
 
-.PHONY: cts global_route route finish final_views
+.PHONY: cts global_route route eco finish final_views
 cts: $(OUT)/6_1_cts.odb
 global_route: $(OUT)/6_2_global_route.odb
 route: $(OUT)/6_3_detail_route.odb
+eco: $(OUT)/6_4_eco.odb
 finish: $(OUT)/6_final.odb
 final_views: $(FINAL_VIEWS)
 
-# Clock tree
+# Clock tree. The top's own stage is in mk/clock.mk.
+ifneq ($(LEVEL),nrm_top)
 $(OUT)/cts.hash: $(OUT)/5_detail_place.odb FORCE
 	@$(STAMP) $@ $< flow/setup.tcl flow/stage_figures.tcl flow/cts.tcl $(CONSTRAINTS) \
 	  --setting CLOCK_LATENCY=$(CLOCK_LATENCY) --setting SETUP_MARGIN=$(SETUP_MARGIN) \
@@ -32,6 +34,7 @@ $(OUT)/cts.hash: $(OUT)/5_detail_place.odb FORCE
 
 $(OUT)/6_1_cts.odb: $(OUT)/cts.hash
 	$(OPENROAD) -log $(OUT)/logs/6_1_cts.log flow/cts.tcl
+endif
 
 # Global route
 $(OUT)/global_route.hash: $(OUT)/6_1_cts.odb FORCE
@@ -51,16 +54,27 @@ $(OUT)/detail_route.hash: $(OUT)/6_2_global_route.odb FORCE
 $(OUT)/6_3_detail_route.odb: $(OUT)/detail_route.hash
 	$(OPENROAD) -log $(OUT)/logs/6_3_detail_route.log flow/detail_route.tcl
 
+# ECO on the routed database: the clock pins' width and the last hold misses on extracted parasitics
+$(OUT)/eco.hash: $(OUT)/6_3_detail_route.odb FORCE
+	@$(STAMP) $@ $< flow/setup.tcl flow/stage_figures.tcl flow/route_eco.tcl $(CONSTRAINTS) \
+	  --setting HOLD_MARGIN=$(HOLD_MARGIN) --setting ROUTING_LAYERS=$(ROUTING_LAYERS) \
+	  --setting CLOCK_LAYERS=$(CLOCK_LAYERS)
+
+$(OUT)/6_4_eco.odb: $(OUT)/eco.hash
+	$(OPENROAD) -log $(OUT)/logs/6_4_eco.log flow/route_eco.tcl
+
 # Fill, final checks, database, netlist and GDS
-$(OUT)/finish.hash: $(OUT)/6_3_detail_route.odb FORCE
-	@$(STAMP) $@ $< flow/setup.tcl flow/stage_figures.tcl flow/finish.tcl $(CONSTRAINTS)
+$(OUT)/finish.hash: $(OUT)/6_4_eco.odb FORCE
+	@$(STAMP) $@ $< flow/setup.tcl flow/stage_figures.tcl flow/finish.tcl $(CONSTRAINTS) \
+	  $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/6_final.gds)
 
 $(OUT)/6_final.odb $(OUT)/6_final.def $(OUT)/6_final.v $(OUT)/6_final.gds &: $(OUT)/finish.hash
 	$(OPENROAD) -log $(OUT)/logs/6_final.log flow/finish.tcl
 
 # Hand-off views, one corner a session
 $(OUT)/final_views.hash: $(OUT)/6_final.odb FORCE
-	@$(STAMP) $@ $< flow/final_views.tcl constraints/$(LEVEL).func.sdc
+	@$(STAMP) $@ $< flow/final_views.tcl flow/abstract_lef.tcl constraints/$(LEVEL).func.sdc \
+	  $(foreach p,$(PARTITIONS),$(foreach corner,slow typical fast,$(BUILD)/$(p)/final/$(p).$(corner).lib))
 
 $(OUT)/final/$(LEVEL).lef $(OUT)/final/$(LEVEL).v $(OUT)/final/$(LEVEL).slow.lib $(OUT)/final/$(LEVEL).slow.spef &: $(OUT)/final_views.hash
 	VIEW_CORNER=slow $(OPENROAD) -log $(OUT)/logs/7_views_slow.log flow/final_views.tcl

@@ -22,3 +22,14 @@ flat-timing-bad:
 	@ln -sfn $(abspath $(BUILD)/nrm_lane/final/nrm_lane.v) $(FLAT_DIR)/bad/build/nrm_lane/final/nrm_lane.v
 	tests/cases/bad_spef.py $(BUILD)/nrm_lane/final/nrm_lane.slow.spef $(FLAT_DIR)/bad/build/nrm_lane/final/nrm_lane.slow.spef 50
 	$(call expect_failure,bad_flat_spef,BUILD=$(FLAT_DIR)/bad/build PLATFORM_DIR=$(PLATFORM_DIR) FLAT_DIR=$(FLAT_DIR)/bad FLAT_MODE=func FLAT_CORNER=slow $(STA) scripts/flat_timing.tcl,^FAIL  flat func at SS: setup WNS -)
+
+# Ahead of the top's routing: its netlist and estimated parasitics from its latest database
+FLAT_TOP_ODB ?= $(lastword $(wildcard $(BUILD)/nrm_top/5_detail_place.odb $(BUILD)/nrm_top/6_1_cts.odb $(BUILD)/nrm_top/6_2_global_route.odb))
+
+.PHONY: flat-timing-estimated
+flat-timing-estimated:
+	@mkdir -p $(FLAT_DIR)
+	LEVEL=nrm_top OUT=$(FLAT_DIR) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) BUILD=$(BUILD) \
+	  PARTITIONS="nrm_lane nrm_search" PARTITION_VIEW=final FLAT_TOP_ODB=$(FLAT_TOP_ODB) FLAT_DIR=$(FLAT_DIR) \
+	  $(OPENROAD) -log $(FLAT_DIR)/top_estimated_views.log scripts/top_estimated_views.tcl
+	$(MAKE) flat-timing FLAT_TOP_NETLIST=$(abspath $(FLAT_DIR)/top/nrm_top.v) FLAT_TOP_SPEF_DIR=$(abspath $(FLAT_DIR)/top)

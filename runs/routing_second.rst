@@ -36,3 +36,27 @@ only horizontal layers, M2 and M4, are gone there, and every net between the wes
 must cross in the 14.4 um strip above the column, which also carries the pins. The overflow
 amounts to about 250 tracks at each x, or about 7 um more strip. The core's aspect went from 1.0
 to 1.2 (129.22 x 155.52 um, utilization 55.6%), which makes that strip 27 um high.
+
+Search, second try. At aspect 1.2 the centre column still overflowed (17,687, of which 16,429 in
+gcells with no capacity over the column), although the strip above it now had room: the router
+would rather overflow than detour more than 100 um. Two floorplans were then taken through the
+clock tree side by side, each judged by a global route with ``-allow_congestion`` and 30 extra
+iterations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Floorplan
+     - Setup WNS after the tree (ps)
+     - Global route overflow
+   * - A: centre column split by a 13 um channel between bank B and bank A
+     - +10.6
+     - not cleared after 54 extra iterations (stopped)
+   * - B: bank A and bank B's first two macros in columns on the west and east edges, bank B's
+       other two back to back at the south end of the middle
+     - -3.7
+     - 0 after 23 extra iterations
+
+Floorplan B is what the architecture asks for (macros in columns along the partition's edges), and
+it is now the flow's. Its lookup loop runs from the edge columns to the logic between them, and
+the tree's setup repair left it 3.7 ps short at SS, before routing.

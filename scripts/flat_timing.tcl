@@ -29,10 +29,21 @@ foreach macro {fakeram_256x64 fakeram_256x128} {
   read_liberty [need $platform/lib/NLDM/$macro.lib]
 }
 
-# Netlists of every level
-foreach level [concat $partitions nrm_top] {
+# Netlists of every level. Before the top is routed, its netlist and estimated parasitics may
+# come from elsewhere (FLAT_TOP_NETLIST, and FLAT_TOP_SPEF_DIR with one SPEF a corner), and the
+# verdicts say so.
+set top_netlist $build/nrm_top/final/nrm_top.v
+set top_spef $build/nrm_top/final/nrm_top.$corner.spef
+set estimated 0
+if {[info exists ::env(FLAT_TOP_NETLIST)]} {
+  set top_netlist $::env(FLAT_TOP_NETLIST)
+  set top_spef $::env(FLAT_TOP_SPEF_DIR)/nrm_top.$corner.spef
+  set estimated 1
+}
+foreach level $partitions {
   read_verilog [need $build/$level/final/$level.v]
 }
+read_verilog [need $top_netlist]
 link_design nrm_top
 foreach {instance level} $instances {
   if {[get_cells $instance] eq "" || [get_property [get_cells $instance] ref_name] ne $level} {
@@ -46,7 +57,7 @@ foreach {instance level} $instances {
 }
 
 # Extracted parasitics, the top's own and one copy of a partition's for each instance
-read_spef [need $build/nrm_top/final/nrm_top.$corner.spef]
+read_spef [need $top_spef]
 foreach {instance level} $instances {
   read_spef -path $instance [need $build/$level/final/$level.$corner.spef]
 }
@@ -88,6 +99,9 @@ proc verdict {ok line} {
   }
 }
 set label "flat $mode at [string toupper $process]"
+if {$estimated} {
+  set label "$label, top parasitics estimated"
+}
 verdict [expr {$unannotated == 0}] "$label: $unannotated nets without parasitics"
 verdict [expr {$setup >= 0}] [format "%s: setup WNS %.1f ps, TNS %.1f ps" $label \
   [sta::time_sta_ui $setup] [sta::time_sta_ui $setup_tns]]

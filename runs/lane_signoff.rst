@@ -1,0 +1,50 @@
+First full sign-off of the lane
+===============================
+
+``nrm_lane`` was taken to GDS at commit ``76f5f79`` with the flow of that commit (macros 2.16 um
+apart, latency 285 ps) and the fillers of all three threshold voltages, then signed off in full
+(``signoff run signoff/nrm_lane.toml -j 7``, 17 minutes). The verdict was SIGNOFF FAIL with 24
+checks passed and four failed::
+
+    FAIL  slack      hold/func/FF: -0.001734 ns, wr_data_q[199]$_DFF_P_/QN to
+                     u_write_buffer.g_entry[1].data[199]$_DFF_P_/D; 11 of 12210 endpoints miss
+    FAIL  crossings  99 crossings with no [[crossing]] entry
+    FAIL  drc        rule/M5.W.3: 2 at (38.22, 0.00) and (38.22, 0.40)
+    FAIL  record     (follows from the others)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Measured
+     - Limit
+   * - Setup slack at SS, func
+     - +16.5 ps
+     - 0
+   * - Hold slack at FF, func and shift
+     - -1.7 ps
+     - 0
+   * - Static IR drop
+     - 0.46% (3.2 mV), an estimate on the SRAMs' power
+     - 0.6%
+   * - Power, workload run
+     - 30.1 mW, of which 20.0 mW in the SRAMs (estimate)
+     -
+   * - Clock latency, skew
+     - 277 ps, 33 ps
+     -
+   * - Utilization after routing
+     - 61.6%
+     -
+   * - Router violations
+     - 0
+     - 0
+
+Causes and fixes. The clock pins were placed 48 nm wide on M5, twice the layer's minimum width,
+which the deck forbids for an upright M5 shape. The hold misses are 11 scan and data endpoints at
+FF that the route's extraction moved below zero. Both are mended by a new ECO stage on the routed
+database (``flow/route_eco.tcl``): the clock pins grow to 72 nm about their centre, and hold is
+repaired on extracted parasitics with every existing cell locked, after which only the touched
+nets are routed again. The crossings are the counter handshake and the core's reset state, each
+through a two-flop synchronizer, and the counter's select and snapshot, held under that
+handshake. They are now listed in signoff/nrm_lane.toml.

@@ -1,0 +1,15 @@
+# The top's netlist and estimated parasitics from a database before detailed routing, so that flat
+# timing can run ahead of the top's extraction. Its figures are estimates.
+source flow/setup.tcl
+read_db $::env(FLAT_TOP_ODB)
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M6
+file mkdir $::env(FLAT_DIR)/top
+write_verilog -remove_cells {FILLER* TAPCELL*} $::env(FLAT_DIR)/top/nrm_top.v
+foreach corner {slow fast} {
+  if {[grt::have_routes]} {
+    estimate_parasitics -global_routing -spef_file $::env(FLAT_DIR)/top/nrm_top.$corner.spef
+  } else {
+    estimate_parasitics -placement -spef_file $::env(FLAT_DIR)/top/nrm_top.$corner.spef
+  }
+}
