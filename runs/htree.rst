@@ -36,3 +36,22 @@ ICGx1 driving 293 flops at a leaf slew of 161 ps. The earliest are the lane SRAM
 528.6 ps. The partitions' trees reach 257 ps (lane) and 280 ps (search) before padding, so a
 common latency near 260 ps would take about 70 ps off the insertion, and smaller gated groups
 would shorten the tail.
+
+Second H-tree
+-------------
+
+``flow/top_clock.tcl`` ran again on the top's detailed placement of commit ``aeac920`` (partitions
+at the lower common latency of 285 ps, the search core still square), with the partitions' placed
+views. It was stopped during its setup repair, because the search partition's floorplan changed
+and the top must be built again. From its reports (``6_1_cts.htree.txt``, ``6_1_cts.skew.txt``)::
+
+    tap spread at SS, round 3: 1.8 ps (before legalization)
+    tap spread at SS: 11.7 ps (after legalization and padding)
+    top registers at SS: mean 568.4 ps, padded to a target of 562.7 ps
+    stream port registers: 1102, from -17.5 to 8.3 ps off the mean
+    latest register: u_merge.u_items.credit_ofs at 615.1 ps
+
+The tap spread meets its 20 ps limit. The insertion delay to the latest top register is 615.1 ps,
+still over 595 ps, because the taps arrive at 252 to 263 ps and the top's branches are padded to
+the partitions' latency on top of that. Skew across all registers was not measured flat, since
+the partitions had no routed databases yet.

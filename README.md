@@ -8,8 +8,11 @@ one x32 LPDDR5X-8533 channel. The block is a top level (`nrm_top`) with four lan
 
 ![nrm_top after detailed placement: lanes 0 to 2 above the central channel, the search partition and lane 3 below it](runs/pictures/nrm_top_placed.png)
 
-The design is **not signed off**. Every level is placed on its designed floorplan. Clock trees
-and routing are being brought up, and no level has had a full sign-off run yet.
+The design is **not signed off**. The lane partition is routed, has its GDS and views, and has had
+a full sign-off run (runs/lane_signoff.rst). The search partition's floorplan was reworked after
+its global route overflowed, and it is being routed again. The top is placed against the
+partitions' placed views; its clock tree, routing and sign-off have not been run on this
+floorplan. RTL freeze was declared at commit `0413362` (see below).
 
 ## Targets and results
 
@@ -19,20 +22,23 @@ and routing are being brought up, and no level has had a full sign-off run yet.
 | List-view output rate | at least 32 B/cycle | 32.000 | bench `test=workload`, commit `540a95e` |
 | Lookup over 1,024 run ends | at most 15 cycles | 10 | bench `test=latency` |
 | Child gather, uncontended | exactly 12 cycles | 12 | bench `test=latency` |
-| Bench, coverage, mutants | all pass, 90% lines and branches | pass at every level | `signoff --only ...,coverage,mutants`, commit `3cd043b` |
-| Placed setup WNS at SS, `nrm_lane` | within about 47 ps | +63.1 ps (commit `5b6127d`) | runs/placement.rst |
-| Placed setup WNS at SS, `nrm_search` | within about 47 ps | +3.4 ps (commit `5b6127d`) | runs/placement.rst |
-| Placed setup WNS at SS, `nrm_top` | within about 47 ps | +0.6 ps after detailed placement (-115.1 ps at global placement) | runs/top_timing.rst |
+| Bench, mutants | all pass | pass at every level | `signoff --only lock,design,bench,coverage,mutants`, commit `3cd043b`; CI |
+| Line and branch coverage | at least 90% | lines and branches: lane 100% and 100%, search 99.7% and 99.7%, top 99.3% and 99.3% | `signoff --only coverage` at every level, RTL of commit `0413362` |
+| Setup at SS, `nrm_lane` routed | met | +16.5 ps | runs/lane_signoff.rst |
+| Hold at FF, `nrm_lane` routed | met | -1.7 ps before the ECO stage (missed) | runs/lane_signoff.rst |
+| Static IR drop, `nrm_lane` | at most 0.6% | 0.46% (estimate, SRAM power) | runs/lane_signoff.rst |
+| Placed setup WNS at SS, `nrm_search` | within about 47 ps | -3.7 ps after the clock tree, floorplan B | runs/routing_second.rst |
+| Placed setup WNS at SS, `nrm_top` | within about 47 ps | +6.3 ps after detailed placement | runs/README.rst |
 | Cells, all levels | about 110,000 | about 165,000 (missed) | runs/trial_synthesis.rst |
-| Utilization of the partitions at floorplan | 56% | 55.3% lane, 55.4% search | runs/placement.rst |
-| Tap arrival spread at SS | at most 20 ps | 4.9 ps, first H-tree on a placed copy | runs/htree.rst |
-| Insertion delay, skew | at most 595 ps, 100 ps | 664.7 ps and 136.1 ps (missed) | runs/htree.rst |
-| Hold buffers | under 10% of cell area | 7.5% (lane, global route) | runs/placement.rst |
-| SLVT share | at most 35% of cells | 0.8% (lane) | runs/placement.rst |
-| Static IR drop | 0.6% partition, 1.4% top | not measured yet | |
+| Utilization of the partitions at floorplan | 56% | 55.3% lane, 55.6% search | runs/routing_second.rst |
+| Tap arrival spread at SS | at most 20 ps | 11.7 ps after legalization (previous top floorplan) | runs/htree.rst |
+| Insertion delay, skew | at most 595 ps, 100 ps | latest top register at 615 ps (missed); skew not yet measured flat | runs/htree.rst |
+| Hold buffers | under 10% of cell area | 7.55% (lane, routed) | runs/lane_signoff.rst |
+| SLVT share | at most 35% of cells | 0.8% (lane, routed) | runs/lane_signoff.rst |
+| Static IR drop, top | at most 1.4% | not measured yet | |
 
-Figures resting on the SRAMs' timing are estimates, because the SRAMs have a typical view only
-and carry a 10% derate.
+Figures resting on the SRAMs' timing or power are estimates, because the SRAMs have a typical view
+only and carry a 10% derate.
 
 ## Using the repository
 
@@ -43,10 +49,16 @@ into the repository.
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI suite (about 8 minutes on 15 cores): `signoff run --only lock,design,bench,mutants` at every level, the flow of `nrm_search` through global placement, `signoff run --early` at every level, the floorplan and scan target check, the four-state reset check, and each own check failing on its bad input |
+| `make test` | The CI suite (about 10 minutes on 15 cores): `signoff run --only lock,design,bench,coverage,mutants` at every level, the flow of `nrm_search` through global placement, `signoff run --early` at every level, the floorplan and scan target check, the four-state reset check, and each own check failing on its bad input |
 | `tb/run_bench.sh [names]` | Builds the top-level bench with Verilator and runs it |
 | `make place LEVEL=nrm_lane` | One level from synthesis through detailed placement and scan stitching |
-| `make route LEVEL=nrm_lane` | Clock tree, global and detailed routing of a partition |
+| `make final_views LEVEL=nrm_lane` | A partition through clock tree, routing, the routed-database ECO, fill, GDS and its LEF, Liberty (one corner a session), netlist and SPEF |
+| `make signoff` | Every level from a clean build to GDS, `signoff run` at every level, then the own checks below (hours, outside CI) |
+| `make scan-shift LEVEL=...` | Scan shift simulation in Icarus through every chain of a level; `scan-shift-bad` shows it failing on a broken chain |
+| `make flat-timing` | Flat timing of the assembled design in sta at SS and FF in both modes, from every level's final netlist and SPEF; `flat-timing-bad` shows it failing |
+| `make check-metrics` | Hold-buffer share, SLVT share, partition utilization and channel widths; `check-metrics-bad` shows each failing |
+| `make clock-report` | Flat clock report at SS: tap spread, insertion delay and skew |
+| `make bumps` | Regenerates signoff/nrm_top.bumps.toml, the top's bump feed points for the IR-drop check |
 | `python3 tests/gen_cases.py` | Regenerates the bench's vectors in tests/cases/ from model/ |
 
 `build/` holds every run's output and is not committed.
@@ -60,10 +72,16 @@ into the repository.
 - doc/design_review.rst: the review of the plan and the test or run that covers each finding.
 - runs/: the run table and a record of each run that decided something.
 
+## RTL freeze
+
+RTL freeze is declared at commit `0413362`, the last commit that changed rtl/. The clock-tree,
+routing and sign-off runs since then have called for no RTL change. A later RTL change needs a
+reason from a report, a review or a failing test, and coverage runs in CI from this freeze on.
+
 ## Open items
 
-Misses stand in signoff/pending with their figures. The main ones are the top level's size
-(the merge's receive and item buffers), the top's placed timing in the merge's send-and-clear
-loop, and everything after placement at the top: the H-tree, routing, views, full sign-off at
-every level in both modes, flat timing and the tap-spread report. RTL freeze has not been
-declared.
+Misses stand in signoff/pending with their figures. The main ones are the top level's size (the
+merge's receive and item buffers), the lane's last hold misses and clock-pin width (mended by the
+ECO stage, whose sign-off has not been rerun), the search partition's routing and sign-off, and
+everything after placement at the top: the H-tree on the current floorplan, routing, views, full
+sign-off in both modes, flat timing and the tap-spread report.
