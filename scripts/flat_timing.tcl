@@ -8,7 +8,6 @@ set report_dir $::env(FLAT_DIR)
 set process [dict get {slow SS fast FF} $corner]
 set partitions {nrm_lane nrm_search}
 set instances {u_lane0 nrm_lane u_lane1 nrm_lane u_lane2 nrm_lane u_lane3 nrm_lane u_search nrm_search}
-suppress_message STA 1212
 
 proc need {file} {
   if {![file exists $file]} {
