@@ -138,6 +138,86 @@ reports' own lines, the cause and the fix.
      - 
      - 
      - 4,595
+   * - Lane routing, macros abutted (routing_second.rst)
+     - ``d204b66``
+     - nrm_lane
+     - detailed route
+     - +56.3 (tree)
+     - 0
+     - +4.9 (tree)
+     - 0
+     - 2 (stopped)
+     - 4,354
+   * - Search routing, centre column (routing_second.rst)
+     - ``d204b66``
+     - nrm_search
+     - global route
+     - +7.3 (tree)
+     - 0
+     - +4.7 (tree)
+     - 31,787 (stopped)
+     - 
+     - 
+   * - Lane routing, stacked 2.16 um apart (lane_signoff.rst)
+     - ``aeac920``
+     - nrm_lane
+     - GDS, final views
+     - +11.0
+     - 0
+     - -1.7
+     - 0
+     - 0
+     - 4,350.6
+   * - Lane full sign-off (lane_signoff.rst)
+     - ``76f5f79``
+     - nrm_lane
+     - sign-off: FAIL
+     - +16.5
+     - 0
+     - -1.7
+     - 
+     - 2 (M5.W.3)
+     - 4,350.6
+   * - Search, aspect 1.2 (routing_second.rst)
+     - ``aeac920``
+     - nrm_search
+     - global route
+     - +0.9 (tree)
+     - 0
+     - +4.2 (tree)
+     - 17,687 (stopped)
+     - 
+     - 4,648.2
+   * - Search floorplan A, split column (routing_second.rst)
+     - ``aeac920``
+     - nrm_search
+     - global route trial
+     - +10.6 (tree)
+     - 0
+     - +4.8 (tree)
+     - not cleared (stopped)
+     - 
+     - 4,642.2
+   * - Search floorplan B, edge columns (routing_second.rst)
+     - ``aeac920``
+     - nrm_search
+     - global route trial
+     - -3.7 (tree)
+     - -3.7
+     - +4.9 (tree)
+     - 0
+     - 
+     - 4,629.4
+   * - Top placement, search at aspect 1.2 (htree.rst)
+     - ``aeac920``
+     - nrm_top
+     - detailed placement
+     - +6.3
+     - 0
+     - -8.7 (ideal)
+     - 
+     - 
+     - 
 
 Records
 -------
@@ -149,4 +229,6 @@ Records
 - placement.rst: partition placement and the first clock trees.
 - htree.rst: the first H-tree at the top and its flat clock report.
 - routing_attempt.rst: the first routing of the partitions, stopped, and its cause.
+- routing_second.rst: the second routing, the search floorplan trials and the choice.
+- lane_signoff.rst: the lane's first full sign-off run.
 - pictures/: layout pictures of each level.
