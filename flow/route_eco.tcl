@@ -111,5 +111,5 @@ write_spef $out/6_4_eco.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $out/6_4_eco.spef
 }
-report_stage_figures 6_4_eco [list "hold before the ECO" [format "%.1f ps" [sta::time_sta_ui $hold_before]] \
+report_stage_figures 6_4_eco [list "hold before the ECO" [format "%.1f ps" $hold_before] \
   "router violations" $drc_count]

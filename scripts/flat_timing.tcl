@@ -103,7 +103,7 @@ if {$estimated} {
 }
 verdict [expr {$unannotated == 0}] "$label: $unannotated nets without parasitics"
 verdict [expr {$setup >= 0}] [format "%s: setup WNS %.1f ps, TNS %.1f ps" $label \
-  [sta::time_sta_ui $setup] [sta::time_sta_ui $setup_tns]]
+  $setup $setup_tns]
 verdict [expr {$hold >= 0}] [format "%s: hold WNS %.1f ps, TNS %.1f ps" $label \
-  [sta::time_sta_ui $hold] [sta::time_sta_ui $hold_tns]]
+  $hold $hold_tns]
 exit $failed
