@@ -48,3 +48,41 @@ repaired on extracted parasitics with every existing cell locked, after which on
 nets are routed again. The crossings are the counter handshake and the core's reset state, each
 through a two-flop synchronizer, and the counter's select and snapshot, held under that
 handshake. They are now listed in signoff/nrm_lane.toml.
+
+After the ECO stage
+-------------------
+
+The ECO stage ran on the same routed database (commit ``17b9a42``): both clock pins widened, 148
+hold buffers for the 215 endpoints under the 5 ps hold margin, and 295 nets routed again. Its
+detailed route went from 324 markers to 0 in five iterations (24 minutes on 4 threads). The
+stage's report line for the hold before the ECO was written in the wrong unit, which was corrected
+afterwards without running the stage again. Fill, GDS and views followed, and the full sign-off
+ran again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before the ECO stage
+     - After
+   * - Setup slack at SS
+     - +16.5 ps
+     - +16.3 ps
+   * - Hold slack at FF
+     - -1.7 ps (11 endpoints)
+     - +2.7 ps
+   * - DRC markers beyond a stock block's
+     - 2 (M5.W.3)
+     - 0
+   * - Crossings
+     - 99 unlisted
+     - 5 of 5 items passed
+   * - Hold buffers, share of cell area
+     - 7.55%
+     - 7.78%
+   * - Checks passed
+     - 24 of 28
+     - 27 of 28
+
+The one failure left was ``record``: runs/signoff.csv had no row for the lane yet. A third run
+with ``--record`` writes that row.

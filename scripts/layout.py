@@ -126,8 +126,9 @@ class Layout:
                 if inst["type"] != "BLOCK" and inst["type"] not in PHYSICAL_TYPES]
 
     def utilization(self):
-        """Cells, taps and macros over the core, in percent."""
-        return 100.0 * sum(inst["box"].area for inst in self.insts) / self.core.area
+        """Cells, taps and macros over the core, in percent. Fill is left out."""
+        return 100.0 * sum(inst["box"].area for inst in self.insts
+                           if inst["type"] != "CORE_SPACER") / self.core.area
 
     def is_placed(self, inst):
         return inst["status"] in ("PLACED", "FIRM", "LOCKED", "COVER")

@@ -8,8 +8,8 @@ one x32 LPDDR5X-8533 channel. The block is a top level (`nrm_top`) with four lan
 
 ![nrm_top after detailed placement: lanes 0 to 2 above the central channel, the search partition and lane 3 below it](runs/pictures/nrm_top_placed.png)
 
-The design is **not signed off**. The lane partition is routed, has its GDS and views, and has had
-a full sign-off run (runs/lane_signoff.rst). The search partition's floorplan was reworked after
+The design is **not signed off**. The lane partition is routed, has its GDS and views, and its
+full sign-off run after the ECO stage passed every check but `record` (runs/lane_signoff.rst). The search partition's floorplan was reworked after
 its global route overflowed, and it is being routed again. The top is placed against the
 partitions' placed views; its clock tree, routing and sign-off have not been run on this
 floorplan. RTL freeze was declared at commit `0413362` (see below).
@@ -24,16 +24,16 @@ floorplan. RTL freeze was declared at commit `0413362` (see below).
 | Child gather, uncontended | exactly 12 cycles | 12 | bench `test=latency` |
 | Bench, mutants | all pass | pass at every level | `signoff --only lock,design,bench,coverage,mutants`, commit `3cd043b`; CI |
 | Line and branch coverage | at least 90% | lines and branches: lane 100% and 100%, search 99.7% and 99.7%, top 99.3% and 99.3% | `signoff --only coverage` at every level, RTL of commit `0413362` |
-| Setup at SS, `nrm_lane` routed | met | +16.5 ps | runs/lane_signoff.rst |
-| Hold at FF, `nrm_lane` routed | met | -1.7 ps before the ECO stage (missed) | runs/lane_signoff.rst |
+| Setup at SS, `nrm_lane` routed | met | +16.3 ps | runs/lane_signoff.rst |
+| Hold at FF, `nrm_lane` routed | met | +2.7 ps after the ECO stage (-1.7 ps before) | runs/lane_signoff.rst |
 | Static IR drop, `nrm_lane` | at most 0.6% | 0.46% (estimate, SRAM power) | runs/lane_signoff.rst |
 | Placed setup WNS at SS, `nrm_search` | within about 47 ps | -3.7 ps after the clock tree, floorplan B | runs/routing_second.rst |
 | Placed setup WNS at SS, `nrm_top` | within about 47 ps | +6.3 ps after detailed placement | runs/README.rst |
 | Cells, all levels | about 110,000 | about 165,000 (missed) | runs/trial_synthesis.rst |
-| Utilization of the partitions at floorplan | 56% | 55.3% lane, 55.6% search | runs/routing_second.rst |
+| Utilization of the partitions | 56% | floorplan 55.3% lane, 55.6% search; routed lane 61.7% (missed) | runs/routing_second.rst, runs/lane_signoff.rst |
 | Tap arrival spread at SS | at most 20 ps | 11.7 ps after legalization (previous top floorplan) | runs/htree.rst |
 | Insertion delay, skew | at most 595 ps, 100 ps | latest top register at 615 ps (missed); skew not yet measured flat | runs/htree.rst |
-| Hold buffers | under 10% of cell area | 7.55% (lane, routed) | runs/lane_signoff.rst |
+| Hold buffers | under 10% of cell area | 7.78% (lane, routed) | runs/lane_signoff.rst |
 | SLVT share | at most 35% of cells | 0.8% (lane, routed) | runs/lane_signoff.rst |
 | Static IR drop, top | at most 1.4% | not measured yet | |
 
@@ -82,6 +82,6 @@ reason from a report, a review or a failing test, and coverage runs in CI from t
 
 Misses stand in signoff/pending with their figures. The main ones are the top level's size (the
 merge's receive and item buffers), the lane's last hold misses and clock-pin width (mended by the
-ECO stage, whose sign-off has not been rerun), the search partition's routing and sign-off, and
+ECO stage), the search partition's routing and sign-off, and
 everything after placement at the top: the H-tree on the current floorplan, routing, views, full
 sign-off in both modes, flat timing and the tap-spread report.
