@@ -60,3 +60,12 @@ iterations:
 Floorplan B is what the architecture asks for (macros in columns along the partition's edges), and
 it is now the flow's. Its lookup loop runs from the edge columns to the logic between them, and
 the tree's setup repair left it 3.7 ps short at SS, before routing.
+
+Floorplan B in the flow. The search partition was then built with floorplan B (the trial's
+databases through the clock tree, whose inputs are the flow's). Its global route stage ran its
+23 extra iterations, but timing on global-route parasitics opened with a setup WNS of -414 ps and
+a TNS of -81,281 ps (1,428 endpoints), the worst at ``u_banks.g_bank_a[1].u_sram.u_macro/addr_in[3]``,
+where the tree's placement estimate had read -3.7 ps. The repair made no pass in 50 minutes and
+the run was stopped. The likely cause is the lookup loop, which now runs from the edge columns to
+the logic between them and back, on routes lengthened by the congestion iterations. That path and
+the congestion map are the next things to read before another search run; neither was read here.
