@@ -81,7 +81,7 @@ reason from a report, a review or a failing test, and coverage runs in CI from t
 ## Open items
 
 Misses stand in signoff/pending with their figures. The main ones are the top level's size (the
-merge's receive and item buffers), the lane's last hold misses and clock-pin width (mended by the
-ECO stage), the search partition's routing and sign-off, and
-everything after placement at the top: the H-tree on the current floorplan, routing, views, full
-sign-off in both modes, flat timing and the tap-spread report.
+merge's receive and item buffers), the routed lane's utilization, the search partition's routing
+and sign-off (floorplan B routes globally without overflow, but its global-route timing is far
+off), and everything after placement at the top: the H-tree on the current floorplan, routing,
+views, full sign-off in both modes, flat timing and the tap-spread report.
