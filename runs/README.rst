@@ -218,6 +218,16 @@ reports' own lines, the cause and the fix.
      - 
      - 
      - 
+   * - Lane sign-off after the ECO stage (lane_signoff.rst)
+     - ``17b9a42``
+     - nrm_lane
+     - sign-off: PASS
+     - +16.3
+     - 0
+     - +2.7
+     - 
+     - 0
+     - 4,361.3
 
 Records
 -------
@@ -230,5 +240,7 @@ Records
 - htree.rst: the first H-tree at the top and its flat clock report.
 - routing_attempt.rst: the first routing of the partitions, stopped, and its cause.
 - routing_second.rst: the second routing, the search floorplan trials and the choice.
-- lane_signoff.rst: the lane's first full sign-off run.
+- lane_signoff.rst: the lane's full sign-off runs, before and after the ECO stage.
+- signoff.csv: the figures of the last recorded sign-off run of each level, written by
+  ``signoff run ... --record``.
 - pictures/: layout pictures of each level.

@@ -84,5 +84,8 @@ ran again:
      - 24 of 28
      - 27 of 28
 
-The one failure left was ``record``: runs/signoff.csv had no row for the lane yet. A third run
-with ``--record`` writes that row.
+The one failure left was ``record``: runs/signoff.csv had no row for the lane yet. A third run,
+``signoff run signoff/nrm_lane.toml -j 8 --record``, on the same build, wrote that file and ended
+with ``SIGNOFF PASS nrm_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals,
+faults, record``. Its figures are the ones in runs/signoff.csv (setup +16.3 ps, hold +2.7 ps,
+30.1 mW).

@@ -8,8 +8,9 @@ one x32 LPDDR5X-8533 channel. The block is a top level (`nrm_top`) with four lan
 
 ![nrm_top after detailed placement: lanes 0 to 2 above the central channel, the search partition and lane 3 below it](runs/pictures/nrm_top_placed.png)
 
-The design is **not signed off**. The lane partition is routed, has its GDS and views, and its
-full sign-off run after the ECO stage passed every check but `record` (runs/lane_signoff.rst). The search partition's floorplan was reworked after
+The design is **not signed off**. The lane partition is routed, has its GDS and views, and gave
+SIGNOFF PASS in a full run after the ECO stage (runs/lane_signoff.rst, figures in
+runs/signoff.csv). The search partition's floorplan was reworked after
 its global route overflowed, and it is being routed again. The top is placed against the
 partitions' placed views; its clock tree, routing and sign-off have not been run on this
 floorplan. RTL freeze was declared at commit `0413362` (see below).
