@@ -228,6 +228,16 @@ reports' own lines, the cause and the fix.
      - 
      - 0
      - 4,361.3
+   * - Top placement, search floorplan B
+     - ``c55d4a1``
+     - nrm_top
+     - detailed placement
+     - -0.4
+     - -0.5
+     - -8.6 (ideal)
+     - 
+     - 
+     - 
 
 Records
 -------

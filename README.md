@@ -29,7 +29,7 @@ floorplan. RTL freeze was declared at commit `0413362` (see below).
 | Hold at FF, `nrm_lane` routed | met | +2.7 ps after the ECO stage (-1.7 ps before) | runs/lane_signoff.rst |
 | Static IR drop, `nrm_lane` | at most 0.6% | 0.46% (estimate, SRAM power) | runs/lane_signoff.rst |
 | Placed setup WNS at SS, `nrm_search` | within about 47 ps | -3.7 ps after the clock tree, floorplan B | runs/routing_second.rst |
-| Placed setup WNS at SS, `nrm_top` | within about 47 ps | +6.3 ps after detailed placement | runs/README.rst |
+| Placed setup WNS at SS, `nrm_top` | within about 47 ps | -0.4 ps after detailed placement, with the search partition's floorplan B | runs/README.rst |
 | Cells, all levels | about 110,000 | about 165,000 (missed) | runs/trial_synthesis.rst |
 | Utilization of the partitions | 56% | floorplan 55.3% lane, 55.6% search; routed lane 61.7% (missed) | runs/routing_second.rst, runs/lane_signoff.rst |
 | Tap arrival spread at SS | at most 20 ps | 11.7 ps after legalization (previous top floorplan) | runs/htree.rst |
