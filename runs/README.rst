@@ -229,7 +229,7 @@ reports' own lines, the cause and the fix.
      - 0
      - 4,361.3
    * - Top placement, search floorplan B
-     - ``c55d4a1``
+     - ``62a72e0``
      - nrm_top
      - detailed placement
      - -0.4
