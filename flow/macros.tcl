@@ -49,10 +49,11 @@ switch $level {
     }
   }
   nrm_search {
-    # Bank A and the first two macros of bank B stand in two columns on the west and east edges,
-    # facing the lookup logic between them. Bank B's other two macros, read only for list views,
-    # stand back to back at the south end of the middle. M2 and M4 are blocked over a macro, so a
-    # column in the middle would leave no horizontal track for the nets between the two halves.
+    # Bank B stands in two columns on the west and east edges, facing the logic between them, with
+    # B0 and B1 at the south end next to bank A. Bank A stands face to face at the south end of the
+    # middle, so the lookup's loop through A0, A1, B0 and B1 stays in the south half. M2 and M4 are
+    # blocked over a macro, so only the short bank A may stand away from an edge: a taller block
+    # in the middle would part the logic on its two sides.
     set bank_a [lsearch -all -inline -glob $macros *bank_a*]
     set bank_b [lsearch -all -inline -glob $macros *bank_b*]
     if {[llength $bank_a] != 2 || [llength $bank_b] != 4} {
@@ -62,13 +63,19 @@ switch $level {
     lassign $bank_b b0 b1 b2 b3
     lassign [macro_size $b0] width_b height_b
     lassign [macro_size $a0] width_a height_a
-    set middle [expr {$core_left + round(($core_right - $core_left) / 2 / $site_width) * $site_width}]
-    put_macro $a0 $core_left $core_bottom MY
-    put_macro $b0 $core_left [expr {$core_bottom + $height_a + $stack_gap}] MY
-    put_macro $a1 [expr {$core_right - $width_a}] $core_bottom R0
-    put_macro $b1 [expr {$core_right - $width_b}] [expr {$core_bottom + $height_a + $stack_gap}] R0
-    put_macro $b2 [expr {$middle - $width_b}] $core_bottom R0
-    put_macro $b3 $middle $core_bottom MY
+    if {$core_top - $core_bottom < 2 * $height_b + $stack_gap} {
+      error "nrm_search: core too low for two 256x128 macros in a column"
+    }
+    put_macro $b0 $core_left $core_bottom MY
+    put_macro $b2 $core_left [expr {$core_bottom + $height_b + $stack_gap}] MY
+    put_macro $b1 [expr {$core_right - $width_b}] $core_bottom R0
+    put_macro $b3 [expr {$core_right - $width_b}] [expr {$core_bottom + $height_b + $stack_gap}] R0
+
+    # The pocket between a column and the back of a bank A macro takes the logic at the column's
+    # lower pins.
+    set pocket [expr {round(12.0 / $site_width) * $site_width}]
+    put_macro $a0 [expr {$core_left + $width_b + $pocket}] $core_bottom MY
+    put_macro $a1 [expr {$core_right - $width_b - $pocket - $width_a}] $core_bottom R0
   }
   nrm_top {
     source flow/top_partitions.tcl
