@@ -56,7 +56,8 @@ $(OUT)/1_synth.v: $(OUT)/synth.hash
 	flow/synth_stats.py $(OUT)/synth_stat.txt $(LEVEL) >$(OUT)/synth_stats.txt
 
 # Floorplan, with the partitions' views at the top
-FLOORPLAN_SCRIPTS := flow/setup.tcl flow/check_shift.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/check_macros.tcl flow/pins.tcl $(wildcard flow/top_*.tcl)
+FLOORPLAN_SCRIPTS := flow/setup.tcl flow/check_shift.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/check_macros.tcl flow/pins.tcl \
+  $(if $(PARTITIONS),flow/top_outline.tcl flow/top_partitions.tcl)
 PARTITION_VIEWS := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p).lef $(BUILD)/$(p)/$(p).slow.lib $(BUILD)/$(p)/$(p).fast.lib)
 
 .PHONY: partition-views

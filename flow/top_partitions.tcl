@@ -1,7 +1,8 @@
 # Partitions around the central channel, each facing it with its pin edge. Lane 3 is mirrored
-# about the x axis. place_macro puts each copy on the routing tracks.
+# about the x axis. place_macro puts each copy on the routing tracks and may move it by part of a
+# pitch, so the partitions are spaced 60 nm under the channel limit.
 
-set channel $::env(CHANNEL_WIDTH)
+set channel [expr {$::env(CHANNEL_WIDTH) - 0.06}]
 set south_height $::env(SOUTH_STRIP_HEIGHT)
 set bottom_row [expr {$core_bottom + $south_height}]
 set west_edge [expr {$core_left + $west_width}]
