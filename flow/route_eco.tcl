@@ -52,6 +52,11 @@ puts "clock pins widened: [llength $touched]"
 foreach corner {slow fast} {
   read_spef -corner $corner $out/6_3_detail_route.spef
 }
+
+# The port budgets count from the register nearest the mean clock arrival, which the constraints
+# pick when they are read. Read before the parasitics, they took one 20 ps off the mean at FF and
+# hid hold misses at the ports.
+read_constraints constraints/$level.func.sdc
 set hold_before [sta::worst_slack -min -corner fast]
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) 0.25
@@ -86,12 +91,38 @@ foreach name $touched {
 }
 puts "nets routed again: [llength $touched]"
 
-# Route the touched nets
+# Route the touched nets. The router can stop on a pin of an untouched cell that has lost its
+# access point to old wires around a new buffer (DRT-1231). The wires of every net on that cell
+# are then taken off too, and the route runs again.
 global_route -end_incremental
-file delete -force $out/reports/6_4_eco_drc.rpt
-utl::teeStringBegin
-detailed_route -output_drc $out/reports/6_4_eco_drc.rpt -verbose 1
-set log [utl::teeStringEnd]
+set attempt 0
+while 1 {
+  file delete -force $out/reports/6_4_eco_drc.rpt
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $out/reports/6_4_eco_drc.rpt -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {[incr attempt] > 6 || ![regexp {Pin (\S+)/(\S+) does not have access point} "$log\n$message" -> blocked pin]} {
+    error "ECO detailed route: $message"
+  }
+  set inst [$block findInst $blocked]
+  if {$inst eq "NULL"} {
+    error "ECO detailed route: no instance $blocked"
+  }
+  global_route -start_incremental
+  set freed 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr freed
+    }
+  }
+  global_route -end_incremental
+  puts "ECO detailed route stopped at $blocked/$pin; wires of $freed nets taken off, attempt [expr {$attempt + 1}]"
+}
 set counts [regexp -all -inline -line {Number of violations = (\d+)} $log]
 if {[llength $counts] == 0} {
   error "detailed route reported no violation count"
@@ -111,5 +142,6 @@ write_spef $out/6_4_eco.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $out/6_4_eco.spef
 }
+read_constraints constraints/$level.func.sdc
 report_stage_figures 6_4_eco [list "hold before the ECO" [format "%.1f ps" $hold_before] \
   "router violations" $drc_count]

@@ -63,6 +63,10 @@ $(OUT)/eco.hash: $(OUT)/6_3_detail_route.odb FORCE
 $(OUT)/6_4_eco.odb: $(OUT)/eco.hash
 	$(OPENROAD) -log $(OUT)/logs/6_4_eco.log flow/route_eco.tcl
 
+# Sign-off times each corner in a session of its own, and hold inside a block came out a few ps
+# worse there than in the flow, so the ECO repairs to a wider margin than the earlier stages.
+$(OUT)/eco.hash $(OUT)/6_4_eco.odb: private HOLD_MARGIN := 10
+
 # Fill, final checks, database, netlist and GDS
 $(OUT)/finish.hash: $(OUT)/6_4_eco.odb FORCE
 	@$(STAMP) $@ $< flow/setup.tcl flow/stage_figures.tcl flow/finish.tcl $(CONSTRAINTS) \

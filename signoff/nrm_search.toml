@@ -65,3 +65,20 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained by the flow after synthesis"
+# Counter reads from the ring and the core's reset state
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_counter_port.cnt_ack", "u_ring_node.cnt_req", "core_in_reset"]
+reason = "request and acknowledge of the counter handshake, and the core's reset state, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_counter_port.cnt_data"]
+to = ["u_ring_node.out_data"]
+reason = "counter snapshot, written before cnt_ack rises and held until cnt_req falls; the ring node takes it only after its synchronized cnt_ack"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.cnt_sel"]
+to = ["u_counter_port.cnt_data"]
+reason = "counter select, set with cnt_req and held until the acknowledge returns; the port reads it only after its synchronized cnt_req"
