@@ -105,6 +105,35 @@ proc add_clock_buffer {name cell x y input} {
   return $output
 }
 
+# Buffers that placement's repair put on the clock, before and behind the clock gates. The tree
+# builder works only on the nets that it is given, so the registers behind such a buffer would
+# get no tree (one row of the merge's receive buffer came 95 ps late).
+set clock_net [$block findNet clk]
+set repair_buffers {}
+set pending [list $clock_net]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      lappend repair_buffers [$inst getName]
+      lappend pending [[$inst findITerm Y] getNet]
+    } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend pending [[$inst findITerm GCLK] getNet]
+    } elseif {[string match INV* $master]} {
+      error "inverter [$inst getName] on the clock"
+    }
+  }
+}
+if {[llength $repair_buffers]} {
+  remove_buffers {*}$repair_buffers
+}
+puts "repair buffers taken off the clock: [llength $repair_buffers]"
+
 # Trunk: the root buffer in the south strip over the port drives the riser channel up to the
 # centre buffer, where the riser meets the central channel
 set clock_net [$block findNet clk]
@@ -137,19 +166,28 @@ foreach side {west east} {
 }
 puts "H-tree: [dict size $clock_buffers] buffers"
 
-# The top's own registers hang on regional branches: one in each side strip and one in the
-# central channel fed by the centre, and one in the south strip fed by the root. Each register and
-# clock gate goes to the nearest. clock_tree_synthesis builds only the nets that it is given, so
-# it leaves the H-tree alone, and the gated nets must be listed too, or the registers behind a
-# clock gate get no tree.
+# The top's own registers hang on regional branches: two in each side strip, one in the central
+# channel and one in the south strip. A buffer of their own at the clock port feeds them, so that
+# their load stays off the H-tree's root. Their trees are deeper than a partition's, so they start
+# ahead of the H-tree and are padded to the common latency below. Each register and clock gate
+# goes to the nearest branch. clock_tree_synthesis builds only the nets that it is given, so it
+# leaves the H-tree alone, and the gated nets must be listed too, or the registers behind a clock
+# gate get no tree.
 set partition_boxes [lmap name [dict keys $taps] {[$block findInst $name] getBBox}]
 set west_edge [tcl::mathfunc::min {*}[lmap box $partition_boxes {$box xMin}]]
 set east_edge [tcl::mathfunc::max {*}[lmap box $partition_boxes {$box xMax}]]
+set feed_net [add_clock_buffer htree_top_feed $trunk_cell [expr {$port_x - 5000}] $root_y $clock_net]
+set west_x [expr {([$core xMin] + $west_edge) / 2}]
+set east_x [expr {($east_edge + [$core xMax]) / 2}]
+set upper_y [expr {($channel_y + [$core yMax]) / 2}]
+set lower_y [expr {($channel_y + $strip_top) / 2}]
 set regions [dict create \
-  west [list [expr {([$core xMin] + $west_edge) / 2}] $channel_y $centre_net] \
-  channel [list [expr {$riser_x + 3000}] $channel_y $centre_net] \
-  east [list [expr {($east_edge + [$core xMax]) / 2}] $channel_y $centre_net] \
-  south [list [expr {$port_x + 5000}] $root_y $root_net]]
+  west_upper [list $west_x $upper_y $feed_net] \
+  west_lower [list $west_x $lower_y $feed_net] \
+  channel [list [expr {$riser_x + 3000}] $channel_y $feed_net] \
+  east_upper [list $east_x $upper_y $feed_net] \
+  east_lower [list $east_x $lower_y $feed_net] \
+  south [list [expr {$port_x + 5000}] $root_y $feed_net]]
 set region_nets {}
 dict for {region place} $regions {
   lassign $place x y parent
@@ -174,6 +212,14 @@ foreach iterm $sinks {
   $iterm connect [dict get $region_nets $nearest]
   if {[string match ICG* [[$inst getMaster] getName]]} {
     lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+dict for {region net} $region_nets {
+  if {[llength [$net getITerms]] <= 1} {
+    odb::dbInst_destroy [$block findInst htree_top_$region]
+    odb::dbNet_destroy $net
+    dict unset region_nets $region
+    dict unset ::clock_buffers htree_top_$region
   }
 }
 
@@ -265,77 +311,150 @@ clock_tree_synthesis -clk_nets [join [list {*}$tree_nets {*}$gated_nets ring_clk
   -obstruction_aware -repair_clock_nets
 detailed_placement
 
-# Register clock pins below a net, through buffers, inverters and clock gates
-proc registers_below {net} {
-  set found {}
-  set pending [list $net]
-  while {[llength $pending]} {
-    set pending [lassign $pending current]
-    foreach iterm [$current getITerms] {
-      if {[$iterm getIoType] ne "INPUT"} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[regexp {^(BUF|INV|ICG)} $master]} {
-        set output [[$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] getNet]
-        if {$output ne "NULL" && $output ne $current} {
-          lappend pending $output
-        }
-      } elseif {[regexp {^(SDF|DFF)} $master]} {
-        lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
-      }
-    }
-  }
-  return $found
+# Clock tree of the top's own registers: each driver (buffer, inverter or clock gate) with the
+# drivers and register clock pins on its output net
+proc clock_input {inst} {
+  return [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
 }
 
-proc mean_arrival {pins} {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [arrival_at_slow $pin]}]
+proc tree_below {inst} {
+  set drivers {}
+  set registers {}
+  set output [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+  set net [[$inst findITerm $output] getNet]
+  if {$net eq "NULL"} {
+    return [list {} {}]
   }
-  return [expr {$total / max(1, [llength $pins])}]
-}
-
-# Common latency. The partitions are built to CLOCK_LATENCY behind their clock pin, so the top's
-# registers are padded to the mean tap arrival plus that figure. The tree builder does not balance
-# the gated subtrees against the free registers, so each subtree that hangs on a regional branch
-# is padded on its own.
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set target [expr {$tap_mean + $::env(CLOCK_LATENCY)}]
-set pads 0
-dict for {region net} $region_nets {
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] ne "INPUT"} {
       continue
     }
-    set inst [$iterm getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-      continue
+    set load [$iterm getInst]
+    set master [[$load getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[regexp {^(BUF|INV)} $master] || ([string match ICG* $master] && $pin eq "CLK")} {
+      lappend drivers $load
+    } elseif {[regexp {^(SDF|DFF)} $master] && $pin eq "CLK"} {
+      lappend registers "[$load getName]/CLK"
     }
-    set pins [registers_below [[$inst findITerm Y] getNet]]
-    set latency [mean_arrival $pins]
-    lassign [$inst getLocation] pad_x pad_y
-    set step 30.0
-    set count 0
-    while {$target - $latency > $step / 2 && $count < 16} {
-      insert_buffer -load_pins [get_pins [$inst getName]/A] -buffer_cell BUFx4_ASAP7_75t_R \
-        -location [list [expr {$pad_x / 1e3}] [expr {$pad_y / 1e3}]] \
-        -buffer_name htree_pad_$region -net_name htree_pad_${region}_net
-      incr count
-      estimate_parasitics -placement
-      set previous $latency
-      set latency [mean_arrival $pins]
-      set step [expr {max(1.0, $latency - $previous)}]
+  }
+  return [list $drivers $registers]
+}
+
+# Arrivals at SS on the current timing, which the caller brings up to date once, since a timing
+# query after every edit would walk all endpoints again
+proc arrival_now {pin_name} {
+  set times [::clock_arrival::at_vertex [lindex [[sta::find_pin $pin_name] vertices] 0] rise]
+  return [sta::time_sta_ui [dict get $times clk slow]]
+}
+
+proc subtree_arrivals {inst} {
+  global arrival_cache
+  set name [$inst getName]
+  if {![info exists arrival_cache($name)]} {
+    lassign [tree_below $inst] drivers registers
+    set times [lmap pin $registers {arrival_now $pin}]
+    foreach driver $drivers {
+      lappend times {*}[subtree_arrivals $driver]
     }
-    puts [format "%s: %d registers below %s at SS %.1f ps after %d pad buffers, target %.1f ps" \
-      $region [llength $pins] [$inst getName] $latency $count $target]
-    incr pads $count
+    set arrival_cache($name) $times
+  }
+  return $arrival_cache($name)
+}
+
+proc mean_of {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / max(1, [llength $values])}]
+}
+
+proc update_arrivals {} {
+  global arrival_cache
+  array unset arrival_cache
+  estimate_parasitics -placement
+  sta::worst_slack -max
+}
+
+set ::pad_count 0
+proc insert_pads {inst pads} {
+  lassign [$inst getLocation] x y
+  for {set index 0} {$index < $pads} {incr index} {
+    set name htree_pad_[incr ::pad_count]
+    insert_buffer -load_pins [sta::find_pin [$inst getName]/[clock_input $inst]] \
+      -buffer_cell BUFx4_ASAP7_75t_R -location [list [expr {$x / 1e3}] [expr {$y / 1e3}]] \
+      -buffer_name $name -net_name ${name}_net
+  }
+}
+
+# Common latency. The partitions are built to CLOCK_LATENCY behind their clock pin, so the top's
+# registers are padded to the mean tap arrival plus that figure. The tree builder balances neither
+# the gated subtrees against the free registers nor the regional branches against each other, so
+# pads go in front of the highest driver whose registers arrive within the tolerance of each
+# other. A subtree that spreads wider first takes the delay that all its registers can share, and
+# then its branches are padded one by one. No pad takes a register past the insertion limit less a
+# margin for routing.
+set target [expr {$tap_mean + $::env(CLOCK_LATENCY)}]
+set latest_limit 570.0
+set pad_tolerance 20.0
+set pad_group 100
+
+proc pad_subtree {inst step shift} {
+  global target latest_limit pad_tolerance pad_group
+  set times [lmap time [subtree_arrivals $inst] {expr {$time + $shift}}]
+  if {[llength $times] == 0} {
+    return
+  }
+  set earliest [tcl::mathfunc::min {*}$times]
+  set latest [tcl::mathfunc::max {*}$times]
+  lassign [tree_below $inst] drivers registers
+  if {$latest - $earliest > $pad_tolerance && [llength $drivers] > 0 && [llength $times] > $pad_group} {
+    set pads [expr {max(0, int(floor(($target + $pad_tolerance / 2 - $latest) / $step)))}]
+    insert_pads $inst $pads
+    foreach driver $drivers {
+      pad_subtree $driver $step [expr {$shift + $pads * $step}]
+    }
+    return
+  }
+  set room [expr {min($target - [mean_of $times], $latest_limit - $latest)}]
+  insert_pads $inst [expr {int(floor($room / $step + 0.3))}]
+}
+
+set_propagated_clock [all_clocks]
+set regional [lmap region [dict keys $region_nets] {$block findInst htree_top_$region}]
+
+# Delay of one pad at SS, measured on the first regional branch
+update_arrivals
+set probe [lindex $regional 0]
+set before [mean_of [subtree_arrivals $probe]]
+insert_pads $probe 1
+update_arrivals
+set pad_step [expr {[mean_of [subtree_arrivals $probe]] - $before}]
+if {$pad_step < 5.0} {
+  error "a pad adds only [format %.1f $pad_step] ps"
+}
+puts [format "pad delay at SS: %.1f ps" $pad_step]
+
+foreach round {1 2 3} {
+  update_arrivals
+  foreach inst $regional {
+    subtree_arrivals $inst
+  }
+  set before $::pad_count
+  foreach inst $regional {
+    pad_subtree $inst $pad_step 0.0
+  }
+  puts "padding round $round: [expr {$::pad_count - $before}] pad buffers"
+  if {$::pad_count == $before} {
+    break
   }
 }
 detailed_placement
+update_arrivals
+foreach inst $regional {
+  set times [subtree_arrivals $inst]
+  puts [format "%s: %d registers at SS from %.1f to %.1f ps, mean %.1f ps, target %.1f ps" \
+    [$inst getName] [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+    [mean_of $times] $target]
+}
+set pads $::pad_count
 
 # Double width and spacing on the H-tree, from the port to the partition pins
 set rules {}
@@ -416,7 +535,7 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer
 detailed_placement
 check_placement -verbose
 
-estimate_parasitics -placement
-report_stage_figures 6_1_cts [list "H-tree" "[dict size $clock_buffers] buffers, tap spread [format %.1f $tap_spread] ps" \
-  "top branch padding" "$pads x BUFx4"]
 write_db $out/6_1_cts.odb
+estimate_parasitics -placement
+set htree [format "%d buffers, tap spread %.1f ps" [dict size $::clock_buffers] $tap_spread]
+report_stage_figures 6_1_cts [list "H-tree" $htree "top branch padding" "$pads x BUFx4"]
