@@ -438,6 +438,47 @@ Clock gates are ``ICGx*_ASAP7_75t_R`` cells behind the ``clock_gate`` wrapper, w
 their test enable. They gate the storage of the receive buffers, the item buffer, the gather queue
 and the write buffers, which load at most one entry a cycle.
 
+Floorplan
+---------
+
+The floorplan follows the data flow. Three lanes stand in a row north of a central channel, and
+the search partition and lane 3 (mirrored about the x axis) stand south of it, so that every
+partition faces the channel with its pin edge. The ingress lives in the west strip, the merge and
+egress in the east strip, and the clock, ring and reset pins at the middle of the south strip.
+Channels between partitions are spaced 60 nm under their 10 um limit, since placing a partition
+on the routing tracks can move it by part of a pitch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Core utilization at the floorplan
+     - Macros
+   * - ``nrm_lane``
+     - 78.41 x 157.68
+     - 55.3%
+     - two columns of two 256x64 at the north end, facing the datapath between them
+   * - ``nrm_search``
+     - 117.77 x 179.28
+     - 55.3%
+     - bank B in the west and east edge columns, bank A face to face at the south end of the
+       middle
+   * - ``nrm_top``
+     - 295.43 x 361.26
+     - (partitions and strips)
+     - the five partitions
+
+A fakeram has its pins on M4 along its west edge, so a macro that must face east is mirrored. M2
+and M4, the only horizontal routing layers, are blocked over a macro, and a tall macro away from an
+edge parts the logic on its two sides. In the search partition, B0 and B2 stand in the west column
+and B1 and B3 in the east one, with B0 and B1 at the south end. Bank A is only 42 um tall, so its two
+macros stand face to face in the middle with their pins in a 23 um channel, and a 12 um pocket
+behind each of them takes the logic at the lower pins of the columns. The lookup's loop through
+A0, A1, B0 and B1 then stays in the south half of the partition. Stacked macros stand eight rows
+(2.16 um) apart, because a fakeram's lowest pin lies 48 nm above its bottom edge, too close to an
+abutting macro for M4 spacing.
+
 Clock tree
 ----------
 

@@ -238,6 +238,36 @@ reports' own lines, the cause and the fix.
      - 
      - 
      - 
+   * - Search floorplan C, global route (search_floorplan.rst)
+     - ``c863646``
+     - nrm_search
+     - global route
+     - +9.3
+     - 0
+     - +4.9
+     - 0
+     - 
+     - 
+   * - Search sign-off, first full run (search_signoff.rst)
+     - ``c863646``
+     - nrm_search
+     - sign-off: FAIL (slack)
+     - +11.8
+     - 0
+     - -9.6
+     - 
+     - 0
+     - 4,667.5
+   * - Top placement, search floorplan C, channels under 10 um
+     - ``d35b3da``
+     - nrm_top
+     - detailed placement
+     - -3.5
+     - -28.4
+     - -6.5 (ideal)
+     - 
+     - 
+     - 
 
 Records
 -------
@@ -247,10 +277,12 @@ Records
 - mutants.rst: the mutation test's survivors and the checks that answer them.
 - search_timing.rst and top_timing.rst: retiming after placement.
 - placement.rst: partition placement and the first clock trees.
-- htree.rst: the first H-tree at the top and its flat clock report.
+- htree.rst: the H-tree trials at the top and the flat clock report.
 - routing_attempt.rst: the first routing of the partitions, stopped, and its cause.
 - routing_second.rst: the second routing, the search floorplan trials and the choice.
 - lane_signoff.rst: the lane's full sign-off runs, before and after the ECO stage.
+- search_floorplan.rst: floorplan B's detours and floorplan C.
+- search_signoff.rst: the search partition's first full sign-off and the ECO stage's port reference.
 - signoff.csv: the figures of the last recorded sign-off run of each level, written by
   ``signoff run ... --record``.
 - pictures/: layout pictures of each level.

@@ -55,3 +55,46 @@ The tap spread meets its 20 ps limit. The insertion delay to the latest top regi
 still over 595 ps, because the taps arrive at 252 to 263 ps and the top's branches are padded to
 the partitions' latency on top of that. Skew across all registers was not measured flat, since
 the partitions had no routed databases yet.
+
+Third H-tree
+------------
+
+The top was placed again against floorplan C of the search partition (commit ``d35b3da`` flow,
+channels 9.91 to 9.96 um). The H-tree was then developed on copies of that placement, with the
+lane's final views and the search partition's final views from before its last ECO stage, each
+run stopped after the padding of the top's registers. These are trials, not the flow's build.
+
+Regional branches on the H-tree's root slowed every tap, from about 250 ps to 343 to 371 ps in
+the first matching round, since the root then drove four long branch wires as well. The top's
+registers now have a feed buffer of their own at the clock port.
+
+Padding each regional subtree as a whole, stopped where its latest register would pass 570 ps,
+left the stream port registers from -115.3 to +46.2 ps off the mean arrival, against the 47 ps
+that sign-off allows, because the subtrees spread over 40 to 180 ps. The padding now walks the
+tree and pads the highest driver whose registers arrive within 20 ps of each other, after the
+delay that a subtree's registers can share. A first attempt took 18 ps a pad and overshot by
+about 100 ps, so the pad's delay is now measured on the design first (36.4 ps for BUFx4 at SS).
+A timing query after each inserted pad walked every endpoint again and took over 15 minutes, so
+the arrivals are now read once a round.
+
+With the committed script (three rounds, 167 pads)::
+
+    htree_top_west_upper:  250 registers at SS from 504.2 to 575.9 ps, mean 530.7 ps, target 539.6 ps
+    htree_top_west_lower:  463 registers at SS from 532.8 to 538.0 ps, mean 535.5 ps
+    htree_top_channel:    1232 registers at SS from 494.4 to 558.5 ps, mean 537.1 ps
+    htree_top_east_upper:  601 registers at SS from 501.0 to 563.3 ps, mean 542.7 ps
+    htree_top_east_lower: 6967 registers at SS from 514.5 to 635.4 ps, mean 539.7 ps
+    htree_top_south:      2861 registers at SS from 502.3 to 556.8 ps, mean 533.7 ps
+    top registers (12,374): 1% at 514.5 ps, median 537.7 ps, 99% at 597.0 ps, latest 635.4 ps
+
+The tap spread was 3.8 ps before legalization. The latest registers are the stored words of the
+merge's receive rows for lanes 0 and 1 (``u_merge.g_lane[0].u_receive.g_row[3].stored``), whose
+clock-gated subtrees are five buffer levels deep and end in buffers that the tree builder's net
+repair added on long leaf nets. They cannot be padded earlier. A trial with a separate branch for
+each region's clock gates left them at 635.7 ps and was dropped. Insertion delay (635.4 ps
+against 595 ps) and skew among the top's registers (141 ps against 100 ps) are therefore still
+missed. The clock-tree stage of the flow on the same placement, with the earlier four-region
+script, found 9,952 hold endpoints at a WNS of -143.5 ps, the worst on a scan input in the same
+receive rows (``u_merge.g_lane[1].u_receive.g_row[0].stored[55]/SI``), and inserted 14,879 hold
+buffers. Scan hops between subtrees of different latency cause most of them. That run then
+stopped on a script edited while it ran, and wrote no database.

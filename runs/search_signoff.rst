@@ -1,0 +1,36 @@
+Search partition, first sign-off
+================================
+
+The search partition was routed with floorplan C (runs/search_floorplan.rst) and taken through the
+ECO stage, fill, GDS and its final views on the commit ``c863646`` flow. Its first full run,
+``signoff run signoff/nrm_search.toml -j 6 --record``, took 23 minutes and passed every check but
+one::
+
+    SIGNOFF FAIL nrm_search (not signed off): 26 passed; failed: slack
+    fail hold/func/SS: -0.004817 ns, load_data[136] to u_loader.in_data[136]$_DFFE_PP_/D; 2 of 9576 endpoints miss
+    fail hold/func/TT: -0.008331 ns, scan_in[4] to u_issue.req_rot[5]$_DFFE_PP_/SI; 7 of 9576 endpoints miss
+    fail hold/func/FF: -0.009604 ns, scan_in[4] to u_issue.req_rot[5]$_DFFE_PP_/SI; 18 of 9576 endpoints miss
+
+The shift mode missed on the same endpoints. Setup passed with +11.8 ps, and DRC, LVS, IR drop,
+crossings, equivalence, gate-level simulation and mutants all passed (figures in
+runs/signoff.csv). The crossings are the lane's three entries (counter handshake, core reset
+state, counter select and snapshot), and no further crossing was reported.
+
+Every miss is on a path from an input port. The port budgets count from the register nearest the
+mean clock arrival, which the constraints pick when they are read. The ECO stage read them before
+the extracted parasitics, so it picked ``u_loader.in_data[209]``, which arrives at 153.4 ps at
+FF, while sign-off, with the parasitics in, picked ``u_walker.window[1][66]`` at 133.8 ps. The
+flow therefore saw the worst path with +10.0 ps of hold slack, and sign-off with -9.6 ps. An ECO
+at a 20 ps margin with the old reference needed more than the 5% of buffers that the stage allows
+(1,903 inserted, then RSZ-0060) and was dropped.
+
+Fix. The ECO stage now reads the constraints again after each SPEF, and repairs hold to 10 ps at
+every level (5 ps in the earlier stages). With the true reference the search partition's ECO
+found 507 hold endpoints and inserted 336 buffers, and the lane's found 1,637 and inserted 1,431,
+against 215 and 148 before, mostly on the lane's wide input ports. The search partition's ECO
+route then stopped on ``DRT-1231`` (pin ``u_loader.g_entry[0].data[117]$_DFF_P_/SI`` without an
+access point). The stage now takes the wires of every net on such a cell off and routes again, up
+to six times.
+
+Scan shift passed on the routed search partition before this ECO: 8 of 8 chains (``make
+scan-shift LEVEL=nrm_search``, 90 s).

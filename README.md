@@ -8,12 +8,15 @@ one x32 LPDDR5X-8533 channel. The block is a top level (`nrm_top`) with four lan
 
 ![nrm_top after detailed placement: lanes 0 to 2 above the central channel, the search partition and lane 3 below it](runs/pictures/nrm_top_placed.png)
 
-The design is **not signed off**. The lane partition is routed, has its GDS and views, and gave
-SIGNOFF PASS in a full run after the ECO stage (runs/lane_signoff.rst, figures in
-runs/signoff.csv). The search partition's floorplan was reworked after
-its global route overflowed, and it is being routed again. The top is placed against the
-partitions' placed views; its clock tree, routing and sign-off have not been run on this
-floorplan. RTL freeze was declared at commit `0413362` (see below).
+The design is **not signed off**. The lane partition gave SIGNOFF PASS in a full run
+(runs/lane_signoff.rst, figures in runs/signoff.csv) with the earlier ECO stage; the ECO stage has
+since changed (runs/search_signoff.rst), and the lane's rebuild with it had not finished when this
+state landed. The search partition is routed with floorplan C (runs/search_floorplan.rst), and its
+first full sign-off run passed every check but hold on 18 input-port paths (-9.6 ps at FF), which
+the changed ECO stage addresses; its rerun had not finished either. The top is placed against
+floorplan C with channels under 10 um; its H-tree exists only as trials on copies of that
+placement (runs/htree.rst), and its routing and sign-off have not been run. RTL freeze was declared
+at commit `0413362` (see below).
 
 ## Targets and results
 
@@ -28,13 +31,14 @@ floorplan. RTL freeze was declared at commit `0413362` (see below).
 | Setup at SS, `nrm_lane` routed | met | +16.3 ps | runs/lane_signoff.rst |
 | Hold at FF, `nrm_lane` routed | met | +2.7 ps after the ECO stage (-1.7 ps before) | runs/lane_signoff.rst |
 | Static IR drop, `nrm_lane` | at most 0.6% | 0.46% (estimate, SRAM power) | runs/lane_signoff.rst |
-| Placed setup WNS at SS, `nrm_search` | within about 47 ps | -3.7 ps after the clock tree, floorplan B | runs/routing_second.rst |
-| Placed setup WNS at SS, `nrm_top` | within about 47 ps | -0.4 ps after detailed placement, with the search partition's floorplan B | runs/README.rst |
+| Setup and hold at SS and FF, `nrm_search` routed | met | setup +11.8 ps; hold -9.6 ps on 18 input-port paths (missed, before the changed ECO stage) | runs/search_signoff.rst |
+| Placed setup WNS at SS, `nrm_top` | within about 47 ps | -3.5 ps after detailed placement, search floorplan C | runs/README.rst |
+| Channels between partitions | at most 10 um | 9.91 to 9.96 um | `make check-metrics` on the placed top |
 | Cells, all levels | about 110,000 | about 165,000 (missed) | runs/trial_synthesis.rst |
-| Utilization of the partitions | 56% | floorplan 55.3% lane, 55.6% search; routed lane 61.7% (missed) | runs/routing_second.rst, runs/lane_signoff.rst |
-| Tap arrival spread at SS | at most 20 ps | 11.7 ps after legalization (previous top floorplan) | runs/htree.rst |
-| Insertion delay, skew | at most 595 ps, 100 ps | latest top register at 615 ps (missed); skew not yet measured flat | runs/htree.rst |
-| Hold buffers | under 10% of cell area | 7.78% (lane, routed) | runs/lane_signoff.rst |
+| Utilization of the partitions | 56% | floorplan 55.3% lane, 55.3% search; routed lane 61.7%, routed search 58.2% (missed) | runs/search_floorplan.rst, runs/lane_signoff.rst |
+| Tap arrival spread at SS | at most 20 ps | 3.8 ps before legalization (trial on a copy of the top's placement) | runs/htree.rst |
+| Insertion delay, skew | at most 595 ps, 100 ps | latest top register 635.4 ps, top registers over 141 ps (trial; missed) | runs/htree.rst |
+| Hold buffers | under 10% of cell area | 7.78% (lane, routed), 2.26% (search, routed) | runs/lane_signoff.rst, `make check-metrics` |
 | SLVT share | at most 35% of cells | 0.8% (lane, routed) | runs/lane_signoff.rst |
 | Static IR drop, top | at most 1.4% | not measured yet | |
 
@@ -82,7 +86,11 @@ reason from a report, a review or a failing test, and coverage runs in CI from t
 ## Open items
 
 Misses stand in signoff/pending with their figures. The main ones are the top level's size (the
-merge's receive and item buffers), the routed lane's utilization, the search partition's routing
-and sign-off (floorplan B routes globally without overflow, but its global-route timing is far
-off), and everything after placement at the top: the H-tree on the current floorplan, routing,
+merge's receive and item buffers), the routed partitions' utilization, the partitions' rebuild
+and sign-off with the changed ECO stage, the top's clock insertion and skew (the merge's
+receive rows end their gated subtrees about 95 ps late, and scan hops between subtrees need hold
+repair), and everything after placement at the top: the H-tree in the flow's build, routing,
 views, full sign-off in both modes, flat timing and the tap-spread report.
+
+A flow script must not be edited while a run uses it: OpenROAD reads the script as it runs, and
+two runs stopped at their end on the edited text.
