@@ -34,3 +34,20 @@ to six times.
 
 Scan shift passed on the routed search partition before this ECO: 8 of 8 chains (``make
 scan-shift LEVEL=nrm_search``, 90 s).
+
+Lane rebuilt with the changed ECO stage (commit ``b280e87`` flow, 8 threads, about 45 minutes):
+1,431 hold buffers, router violations 0, then at the stage's end on extracted parasitics::
+
+    setup at SS: WNS 14.7 ps, TNS 0.0 ps
+    hold at FF: WNS 7.2 ps, TNS 0.0 ps
+    hold buffers 9.72% of cell area
+
+``make check-metrics`` on it reads hold buffers 9.72% (under 10%), SLVT 0.76% and utilization
+62.54% (missed). ``make scan-shift`` passes all 10 chains. An earlier run of the same rebuild
+stopped at its very end, because the stage's script was edited while the run read it.
+
+Its full sign-off run (``signoff run signoff/nrm_lane.toml -j 10 --record``) was still running when
+this record landed. By then lock, placement, size, structure, grid, design, macros, equiv,
+crossings, electrical, parasitics, corners, slack (36 of 36 items, both modes, every corner),
+coverage, LVS, rtl, bench, power and routing had passed; DRC, IR drop, gate-level simulation,
+mutants and record had not reported.

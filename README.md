@@ -35,10 +35,10 @@ at commit `0413362` (see below).
 | Placed setup WNS at SS, `nrm_top` | within about 47 ps | -3.5 ps after detailed placement, search floorplan C | runs/README.rst |
 | Channels between partitions | at most 10 um | 9.91 to 9.96 um | `make check-metrics` on the placed top |
 | Cells, all levels | about 110,000 | about 165,000 (missed) | runs/trial_synthesis.rst |
-| Utilization of the partitions | 56% | floorplan 55.3% lane, 55.3% search; routed lane 61.7%, routed search 58.2% (missed) | runs/search_floorplan.rst, runs/lane_signoff.rst |
+| Utilization of the partitions | 56% | floorplan 55.3% lane, 55.3% search; routed lane 62.5%, routed search 58.2% (missed) | runs/search_floorplan.rst, runs/lane_signoff.rst |
 | Tap arrival spread at SS | at most 20 ps | 3.8 ps before legalization (trial on a copy of the top's placement) | runs/htree.rst |
 | Insertion delay, skew | at most 595 ps, 100 ps | latest top register 635.4 ps, top registers over 141 ps (trial; missed) | runs/htree.rst |
-| Hold buffers | under 10% of cell area | 7.78% (lane, routed), 2.26% (search, routed) | runs/lane_signoff.rst, `make check-metrics` |
+| Hold buffers | under 10% of cell area | 9.72% (lane, routed with the changed ECO stage), 2.26% (search, routed) | runs/lane_signoff.rst, `make check-metrics` |
 | SLVT share | at most 35% of cells | 0.8% (lane, routed) | runs/lane_signoff.rst |
 | Static IR drop, top | at most 1.4% | not measured yet | |
 
