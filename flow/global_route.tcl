@@ -43,6 +43,12 @@ detailed_placement
 set overflow [route_globally -end_incremental]
 
 estimate_parasitics -global_routing
+# The port budgets count from the register nearest the mean clock arrival, which the constraints
+# pick when they are read. They are read again on the routed parasitics, so that hold at the ports
+# is repaired against a register near the mean of the clock as routed. Read on the placement alone,
+# the pick left the search partition's input ports 12 ps short of their hold at FF after detailed
+# routing.
+read_constraints constraints/$level.func.sdc
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_passes 5
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 40
 global_route -start_incremental

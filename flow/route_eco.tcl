@@ -91,9 +91,10 @@ foreach name $touched {
 }
 puts "nets routed again: [llength $touched]"
 
-# Route the touched nets. The router can stop on a pin of an untouched cell that has lost its
-# access point to old wires around a new buffer (DRT-1231). The wires of every net on that cell
-# are then taken off too, and the route runs again.
+# Route the touched nets. The router can stop on a pin that has no access point left among the
+# kept wires (DRT-1231). Taking off only the wires of that cell's nets and routing again went to
+# thousands of violations in both partitions, so the stage then takes every signal wire off
+# and routes the whole block again on its guides, once.
 global_route -end_incremental
 set attempt 0
 while 1 {
@@ -104,24 +105,17 @@ while 1 {
   if {!$failed} {
     break
   }
-  if {[incr attempt] > 6 || ![regexp {Pin (\S+)/(\S+) does not have access point} "$log\n$message" -> blocked pin]} {
+  if {[incr attempt] > 1 || ![regexp {Pin (\S+)/(\S+) does not have access point} "$log\n$message" -> blocked pin]} {
     error "ECO detailed route: $message"
   }
-  set inst [$block findInst $blocked]
-  if {$inst eq "NULL"} {
-    error "ECO detailed route: no instance $blocked"
-  }
-  global_route -start_incremental
   set freed 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr freed
     }
   }
-  global_route -end_incremental
-  puts "ECO detailed route stopped at $blocked/$pin; wires of $freed nets taken off, attempt [expr {$attempt + 1}]"
+  puts "ECO detailed route stopped at $blocked/$pin; wires of all $freed signal nets taken off, routing again"
 }
 set counts [regexp -all -inline -line {Number of violations = (\d+)} $log]
 if {[llength $counts] == 0} {

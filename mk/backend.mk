@@ -63,9 +63,14 @@ $(OUT)/eco.hash: $(OUT)/6_3_detail_route.odb FORCE
 $(OUT)/6_4_eco.odb: $(OUT)/eco.hash
 	$(OPENROAD) -log $(OUT)/logs/6_4_eco.log flow/route_eco.tcl
 
-# Sign-off times each corner in a session of its own, and hold inside a block came out a few ps
-# worse there than in the flow, so the ECO repairs to a wider margin than the earlier stages.
-$(OUT)/eco.hash $(OUT)/6_4_eco.odb: private HOLD_MARGIN := 10
+# Sign-off times each corner in a session of its own, and hold inside the lane came out a few ps
+# worse there than in the flow, so the lane's ECO repairs to a wider margin than the earlier
+# stages. The search partition keeps 5 ps: its sign-off after a 5 ps ECO missed hold only at input
+# ports, whose budgets the global route now repairs against the routed clock. (Its ECO route
+# stopped on DRT-1231 at 10 ps and at 5 ps alike, at a loader register whose neighbours the ECO
+# had not moved; see the search partition's sign-off record.)
+ECO_HOLD_MARGIN := $(if $(filter nrm_search,$(LEVEL)),5,10)
+$(OUT)/eco.hash $(OUT)/6_4_eco.odb: private HOLD_MARGIN := $(ECO_HOLD_MARGIN)
 
 # Fill, final checks, database, netlist and GDS
 $(OUT)/finish.hash: $(OUT)/6_4_eco.odb FORCE

@@ -298,6 +298,36 @@ reports' own lines, the cause and the fix.
      - 86,311
      - 
      - 9,569.0
+   * - Search: global route reads the constraints on the routed clock (search_signoff.rst)
+     - this commit
+     - nrm_search
+     - detailed route, 0 violations
+     - +9.6 (global route)
+     - 0
+     - +4.9 (global route), -1.3 before the ECO
+     - 0
+     - 0
+     - 
+   * - Search ECO at 10 ps, then at 5 ps, on that route (search_signoff.rst)
+     - this commit
+     - nrm_search
+     - ECO detailed route: failed (DRT-1231, then 41 after a full re-route)
+     - 
+     - 
+     - 
+     - 
+     - 41
+     - 
+   * - Top global-route trials on copies of the tree stage and placement (top_route.rst)
+     - ``cfecfbf`` databases
+     - nrm_top
+     - global route: overflow in every trial
+     - 
+     - 
+     - 
+     - 15,650 to 72,873
+     - 
+     - 
 
 Records
 -------
@@ -312,8 +342,10 @@ Records
 - routing_second.rst: the second routing, the search floorplan trials and the choice.
 - lane_signoff.rst: the lane's full sign-off runs, before and after the ECO stage.
 - search_floorplan.rst: floorplan B's detours and floorplan C.
-- search_signoff.rst: the search partition's first full sign-off and the ECO stage's port reference.
-- top_route.rst: clock gates copied at the top, padding, and the top's global-route overflow.
+- search_signoff.rst: the search partition's first full sign-off, the ECO stage's port reference,
+  the global route's port repair and the ECO route's DRT-1231 stops.
+- top_route.rst: clock gates copied at the top, padding, the top's global-route overflow and its
+  trials (the router's halved M6 over the partitions, the nets held at the central channel).
 - signoff.csv: the figures of the last recorded sign-off run of each level, written by
   ``signoff run ... --record``.
 - pictures/: layout pictures of each level.

@@ -65,3 +65,46 @@ and 50 um and y 130 and 170 um, where a query of the failed database found up to
 in one 10 x 10 um bin, in front of the loader's input pins. The search partition's database,
 GDS and views are still those of the first ECO stage, whose full sign-off failed only on hold at
 18 input ports (above).
+
+Global route repairs port hold against the routed clock
+-------------------------------------------------------
+
+The global-route stage now reads the constraints again on the routed parasitics before its
+setup and hold repair, so that the input ports' hold is repaired against a register near the
+mean of the clock as routed. On the database of the failed 10 ps ECO above, a probe (constraints
+read after the SPEF) found the detailed route at -10.0 ps of hold at FF, with 17 loader input
+registers (``load_data`` to ``u_loader.in_data``) between -7.4 and -0.5 ps, where the global-route
+stage had reported +4.9 ps.
+
+``make LEVEL=nrm_search THREADS=8 final_views`` with that change: global route setup +9.6 ps,
+hold +4.9 ps, overflow 0; detailed route 0 violations. The detailed-route report reads setup
+-15.9 ps, on ``load_valid`` to ``u_loader.in_data[200]``, because that stage still reads the
+constraints before the parasitics: its reference register ``u_loader.in_data[209]`` arrives at
+313 ps, the capturing register at 248 ps. The ECO stage reads them after the SPEF.
+
+ECO at 10 ps on this route: 417 endpoints under the margin (worst -1.3 ps, against -10.0 ps
+before), 156 hold buffers. Its route went from 601 to 137 violations and then stopped on
+``DRT-1231`` at ``u_loader.g_entry[2].data[120]$_DFF_P_/SI``. A second run, with one free site
+kept on either side of every new cell, stopped at the same pin. A replay of the stage up to its
+legal placement found no new cell in that register's row or the rows beside it within 1.5 um, so
+no new buffer took the pin's access. The kept wires around it are the likely cause; this was not
+checked. The retry that frees
+the wires of the cell's five nets went to 5,706 and then 7,656 violations in its first pass and
+was stopped. Neither run was kept.
+
+The search partition's ECO now repairs to 5 ps (the lane's stays at 10 ps): its first sign-off,
+after an ECO at 5 ps, missed hold only at input ports, whose budgets the global route now
+repairs. At 5 ps the ECO found 56 endpoints and inserted 59 buffers; its route went from 80 to
+41 violations and stopped on ``DRT-1231`` at the same pin, with the same loader register.
+
+The retry after ``DRT-1231`` now takes every signal wire off and routes the whole block again on
+its guides, once (the lane's ECO had gone the same way: ``DRT-1231`` at
+``u_gather_queue.g_entry[2].stored[181]$_DFF_P_/SE``, then 3,340 violations in the cell-only
+retry). On the search partition the full route went 10,245, 1,580, 1,145, 136, 60 and then
+stayed at 41 violations for the remaining iterations, so ``make LEVEL=nrm_search final_views``
+still stops in the ECO stage (``the ECO's detailed route left 41 violations``). Of the 41, 33 are
+metal spacing, 4 shorts, 3 rect-only and 1 cut spacing; 31 lie on M2, and 36 involve a clock
+net (``clknet_0_u_loader.g_entry[*].u_gate.gclk``, ``clknet_*_clk_regs``), often against a supply
+rail, between x 33 and 96 um and y 60 and 179 um. The stage's own detailed route (6_3) of the same
+placement had ended at 0. Not yet tried: the 6_3 stage's router settings in the ECO's full route,
+and routing the clock nets first.

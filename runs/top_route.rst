@@ -111,3 +111,53 @@ cause. Not yet tried: a lower global-route adjustment on M6 and M7, the cause of
 capacity over the partitions (the M5 to M8 via stacks of the partitions' grid are the first
 suspect), and moving the merge's receive buffers next to the lanes' pins so that the buses do not
 run the length of the channel.
+
+Global-route trials on the tree stage
+-------------------------------------
+
+Each trial below ran in a scratch folder on a copy of the flow's databases (the tree stage
+``6_1_cts.odb`` of commit ``cfecfbf``, or its placement), at 3 or 4 threads, with
+``-allow_congestion`` and a congestion report every five extra iterations. "Overflow" is the sum
+of the overflow of the gcells in that report.
+
+Capacity. The global router's resource table gives M6 (horizontal, pitch 64 nm) 1,820,075 edges
+against 2,912,103 for M7 (vertical, same pitch). The router halves a layer's capacity above a
+macro's obstruction on the layer below when the layer's default via is wider than 0.8 of its
+pitch; every partition's abstract blocks M5 over its whole area, so M6 over the partitions keeps
+half its tracks, and after the 0.25 adjustment about 3 a gcell (0.57 um). With the partitions'
+M5 obstruction given to the router as a routing blockage instead (a trial on a DEF copy with
+renamed abstracts), M6 rose to 2,874,445. Taking the partitions' M5 to M8 via stacks away changed
+it by 1.5% (1,848,275), so the grid is not the cause.
+
+Demand. A count of the tree-stage database's nets by pin position: 2,102 nets cross x = 182 um
+(the channel between lanes 1 and 2); 1,105 of them have every pin between y 150 and 250 um, and
+750 between y 180 and 215 um (the central channel is y 192.4 to 202.3 um). Their pins are the
+partitions' pins on the channel edges and the top's cells in and beside the channel: 248 are the
+``beat_data`` broadcast to all five partitions, 336 join only top cells outside the named units
+(buffers of electrical repair, port buffers, clock cells), 294 reach the merge, 79 are search
+requests to lane 2. From the track pitches (an estimate, not a router figure), the band y 150 to
+250 um offers about 990 horizontal tracks at that cut: about 465 in the channel on M2, M4 and M6
+and about 525 on the halved M6 over 90 um of partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Result
+   * - M6 and M7 adjustment 0 (M2 to M5 0.25), tree stage
+     - overflow 39,401 after 5 extra iterations, 52,483 after 10; stopped
+   * - M6 and M7 adjustment 0.10, tree stage
+     - 56,909 after 5, 72,873 after 10; stopped
+   * - ``global_route -use_cugr``, tree stage
+     - 13,952 nets with overflow, wire overflow 39,759
+   * - flow settings, placement (``5_detail_place.odb``)
+     - 16,710 after 5, 15,650 after 10
+   * - no long-wire buffers (``-max_wire_length 1000``, placer's repair not kept), placement
+     - placement setup -44.1 ps (TNS -5,295 ps) against -0.3 ps; overflow 18,066 after 5; rejected
+   * - placement blockage over the central channel
+     - detailed placement failed (18 cells unplaced, then its checks failed with a wider
+       displacement); no route
+
+Most of the overflow lies between y 180 and 220 um in every trial. With the flow's settings the
+tree stage (9,821 hold buffers, 175 gate copies) overflowed 86,311 after two extra iterations
+(above), the placement 16,710 after five.

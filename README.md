@@ -9,16 +9,21 @@ one x32 LPDDR5X-8533 channel. The block is a top level (`nrm_top`) with four lan
 ![nrm_top after detailed placement: lanes 0 to 2 above the central channel, the search partition and lane 3 below it](runs/pictures/nrm_top_placed.png)
 
 The design is **not signed off**. The lane partition gives SIGNOFF PASS in a full run on its
-rebuild with the current ECO stage (runs/lane_signoff.rst, figures in runs/signoff.csv). The
-search partition is routed with floorplan C (runs/search_floorplan.rst); its full sign-off run
-passed every check but hold on 18 input-port paths (-9.6 ps at FF). Its rebuild with the current
-ECO stage (10 ps hold margin) fails in detailed routing with 224 violations where hold buffers
-crowd in front of the loader's input pins, so `make` does not finish that level as committed, and
-the search views in use are the first ECO stage's (runs/search_signoff.rst). The top has its clock
-tree in the flow (clock gates copied next to their registers, setup +2.1 ps, hold +4.8 ps at the
-stage), but its global routing does not converge: 86,311 overflow, mostly on M6 over the
-partitions next to the central channel, where the lanes' buses run east (runs/top_route.rst). The
-top has no routing, GDS or sign-off run. RTL freeze was declared
+build of commit `faef896` (runs/lane_signoff.rst, figures in runs/signoff.csv); the global-route
+and ECO stages have changed since, and the lane's rebuild with them had not finished when this
+status was written. The search partition is routed with floorplan C (runs/search_floorplan.rst);
+its full sign-off run passed every check but hold on 18 input-port paths (-9.6 ps at FF). The
+global route now repairs those ports against the routed clock (worst hold -1.3 ps before the ECO,
+against -10.0 ps), but the ECO stage's detailed route stops on DRT-1231, and its full re-route
+leaves 41 violations, mostly clock wires on M2, so `make` does not finish that level as
+committed, and the search views in use are the first ECO stage's (runs/search_signoff.rst). The
+top has its clock tree in the flow (clock gates copied next to their registers, setup +2.1 ps,
+hold +4.8 ps at the stage), but its global routing does not converge: 86,311 overflow, mostly on
+M6 next to the central channel: of the 2,102 nets that cross between lanes 1 and 2, 1,105 have
+every pin within about 50 um of the channel. The router halves M6 over the partitions, and no
+trial (layer adjustments, the other router, unbuffered long wires) removed the overflow; a
+placement blockage over the channel did not legalize (runs/top_route.rst). The top has no routing, GDS
+or sign-off run. RTL freeze was declared
 at commit `0413362` (see below).
 
 ## Targets and results
