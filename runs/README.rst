@@ -299,7 +299,7 @@ reports' own lines, the cause and the fix.
      - 
      - 9,569.0
    * - Search: global route reads the constraints on the routed clock (search_signoff.rst)
-     - this commit
+     - ``41b8666``
      - nrm_search
      - detailed route, 0 violations
      - +9.6 (global route)
@@ -309,7 +309,7 @@ reports' own lines, the cause and the fix.
      - 0
      - 
    * - Search ECO at 10 ps, then at 5 ps, on that route (search_signoff.rst)
-     - this commit
+     - ``41b8666``
      - nrm_search
      - ECO detailed route: failed (DRT-1231, then 41 after a full re-route)
      - 
