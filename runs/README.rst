@@ -318,6 +318,16 @@ reports' own lines, the cause and the fix.
      - 
      - 41
      - 
+   * - Lane rebuild with the same global-route and ECO stages (search_signoff.rst)
+     - ``41b8666``
+     - nrm_lane
+     - ECO detailed route: failed (DRT-1231, then 1,405 after a full re-route), stopped
+     - +10.8 (detailed route)
+     - 0
+     - -2.8 before the ECO (detailed route report)
+     - 0
+     - 1,405
+     - 
    * - Top global-route trials on copies of the tree stage and placement (top_route.rst)
      - ``cfecfbf`` databases
      - nrm_top

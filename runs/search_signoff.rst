@@ -106,5 +106,12 @@ still stops in the ECO stage (``the ECO's detailed route left 41 violations``). 
 metal spacing, 4 shorts, 3 rect-only and 1 cut spacing; 31 lie on M2, and 36 involve a clock
 net (``clknet_0_u_loader.g_entry[*].u_gate.gclk``, ``clknet_*_clk_regs``), often against a supply
 rail, between x 33 and 96 um and y 60 and 179 um. The stage's own detailed route (6_3) of the same
-placement had ended at 0. Not yet tried: the 6_3 stage's router settings in the ECO's full route,
-and routing the clock nets first.
+placement had ended at 0. A detailed route of the failed database in a session of its own went
+from 41 to 33 violations and stayed there for two passes, and was stopped, so the session's
+earlier route is not the cause. The lane's rebuild with the same stage (``make LEVEL=nrm_lane
+THREADS=4 final_views``, 1,496 hold buffers at 10 ps) also stopped on ``DRT-1231``, at
+``u_gather_queue.g_entry[2].stored[181]$_DFF_P_/SE``; its full re-route went 11,772, 2,848,
+2,410, 1,459, 1,409 and then stayed at 1,405 for more than 50 passes, and was stopped. The lane's
+sign-off PASS therefore stands on the ``faef896`` build only. Not yet tried: the 6_3 stage's
+router settings in the ECO's full route, routing the clock nets first, and keeping the global
+route's guides of the untouched nets.

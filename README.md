@@ -10,8 +10,8 @@ one x32 LPDDR5X-8533 channel. The block is a top level (`nrm_top`) with four lan
 
 The design is **not signed off**. The lane partition gives SIGNOFF PASS in a full run on its
 build of commit `faef896` (runs/lane_signoff.rst, figures in runs/signoff.csv); the global-route
-and ECO stages have changed since, and the lane's rebuild with them had not finished when this
-status was written. The search partition is routed with floorplan C (runs/search_floorplan.rst);
+and ECO stages have changed since, and the lane's rebuild with them stops in the ECO stage
+(DRT-1231, then 1,405 violations after the full re-route). The search partition is routed with floorplan C (runs/search_floorplan.rst);
 its full sign-off run passed every check but hold on 18 input-port paths (-9.6 ps at FF). The
 global route now repairs those ports against the routed clock (worst hold -1.3 ps before the ECO,
 against -10.0 ps), but the ECO stage's detailed route stops on DRT-1231, and its full re-route
