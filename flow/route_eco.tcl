@@ -1,121 +1,62 @@
 source flow/setup.tcl
 source flow/stage_figures.tcl
-read_db $out/6_3_detail_route.odb
+
+# Routing of the ECO stage, on the database that flow/eco_repair.tcl left with the touched nets'
+# wires taken off. The router can stop on a pin that has no access point (DRT-1231), at a register
+# that the ECO did not touch. The make rule then runs this script again in a fresh session, and the
+# signal nets of every register named in 6_4_eco.blocked lose their wires too. Retried in the same
+# session, the router went to thousands of violations in both partitions.
+read_db $out/6_4_eco.unrouted.odb
 set ::clock_tree_built 1
 read_constraints constraints/$level.func.sdc
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
-set_dont_use $dont_use_cells
 set block [ord::get_db_block]
-set tech [[ord::get_db] getTech]
+set blocked_file $out/6_4_eco.blocked
 
-# Wire of every net whose pins change in this stage, so that only those are routed again
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName]"
+set blocked {}
+if {[file exists $blocked_file]} {
+  set channel [open $blocked_file]
+  set blocked [split [string trim [read $channel]] "\n"]
+  close $channel
+}
+set freed {}
+foreach name $blocked {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "blocked register $name not found"
   }
-  return [lsort $pins]
-}
-set before {}
-foreach net [$block getNets] {
-  dict set before [$net getName] [net_pins $net]
-}
-
-# Clock pins. A 48 nm M5 pin is twice the layer's minimum width, which the deck forbids for an
-# upright M5 shape, so each clock pin grows to three times the minimum about its centre and its
-# net is routed again.
-set touched {}
-set minimum [[$tech findLayer M5] getWidth]
-foreach name {clk ring_clk} {
-  set bterm [$block findBTerm $name]
-  foreach bpin [$bterm getBPins] {
-    foreach box [$bpin getBoxes] {
-      set layer [$box getTechLayer]
-      if {[$layer getName] ne "M5" || [$box getDX] != 2 * $minimum} {
-        continue
-      }
-      set centre [expr {([$box xMin] + [$box xMax]) / 2}]
-      lassign [list [$box yMin] [$box yMax]] bottom top
-      odb::dbBox_destroy $box
-      odb::dbBox_create $bpin $layer [expr {$centre - 3 * $minimum / 2}] $bottom \
-        [expr {$centre + 3 * $minimum / 2}] $top
-      lappend touched [[$bterm getNet] getName]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [$iterm isClocked]} {
+      continue
     }
-  }
-}
-puts "clock pins widened: [llength $touched]"
-
-# Hold on extracted parasitics, each corner read on its own. Only the new buffers may move in
-# legalization, so that every other wire stays connected.
-foreach corner {slow fast} {
-  read_spef -corner $corner $out/6_3_detail_route.spef
-}
-
-# The port budgets count from the register nearest the mean clock arrival, which the constraints
-# pick when they are read. Read before the parasitics, they took one 20 ps off the mean at FF and
-# hid hold misses at the ports.
-read_constraints constraints/$level.func.sdc
-set hold_before [sta::worst_slack -min -corner fast]
-set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
-set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) 0.25
-global_route -start_incremental
-set fixed {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend fixed $inst
-  }
-}
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 5
-detailed_placement
-foreach inst $fixed {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Nets that gained, lost or changed a pin lose their wire
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
-    lappend touched $name
-  }
-}
-set touched [lsort -unique $touched]
-foreach name $touched {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "nets routed again: [llength $touched]"
-
-# Route the touched nets. The router can stop on a pin that has no access point left among the
-# kept wires (DRT-1231). Taking off only the wires of that cell's nets and routing again went to
-# thousands of violations in both partitions, so the stage then takes every signal wire off
-# and routes the whole block again on its guides, once.
-global_route -end_incremental
-set attempt 0
-while 1 {
-  file delete -force $out/reports/6_4_eco_drc.rpt
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $out/reports/6_4_eco_drc.rpt -verbose 1} message]
-  set log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  if {[incr attempt] > 1 || ![regexp {Pin (\S+)/(\S+) does not have access point} "$log\n$message" -> blocked pin]} {
-    error "ECO detailed route: $message"
-  }
-  set freed 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
-      incr freed
+      lappend freed [$net getName]
     }
   }
-  puts "ECO detailed route stopped at $blocked/$pin; wires of all $freed signal nets taken off, routing again"
+}
+puts "registers retried: [llength $blocked]; nets freed: [llength [lsort -unique $freed]]"
+
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
+file delete -force $out/reports/6_4_eco_drc.rpt
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $out/reports/6_4_eco_drc.rpt -verbose 1} message]
+set log [utl::teeStringEnd]
+if {$failed} {
+  if {[regexp {Pin (\S+)/(\S+) does not have access point} "$log\n$message" -> name pin]} {
+    # The router prints the name as the database holds it, brackets escaped
+    if {[lsearch -exact $blocked $name] >= 0} {
+      error "ECO detailed route stopped again at $name/$pin after its nets were freed"
+    }
+    set channel [open $blocked_file a]
+    puts $channel $name
+    close $channel
+    puts "ECO detailed route stopped at $name/$pin; retry in a new session"
+    exit 3
+  }
+  error "ECO detailed route: $message"
 }
 set counts [regexp -all -inline -line {Number of violations = (\d+)} $log]
 if {[llength $counts] == 0} {
@@ -130,6 +71,9 @@ write_db $out/6_4_eco.odb
 
 # Timing on extracted parasitics. The database is written first, since extraction drops the
 # router's patches.
+set channel [open $out/6_4_eco.hold_before]
+set hold_before [string trim [read $channel]]
+close $channel
 define_process_corner -ext_model_index 0 $platform/rcx_patterns.rules
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/6_4_eco.spef
@@ -137,5 +81,5 @@ foreach corner {slow fast} {
   read_spef -corner $corner $out/6_4_eco.spef
 }
 read_constraints constraints/$level.func.sdc
-report_stage_figures 6_4_eco [list "hold before the ECO" [format "%.1f ps" $hold_before] \
-  "router violations" $drc_count]
+report_stage_figures 6_4_eco [list "hold before the ECO" "$hold_before ps" \
+  "router violations" $drc_count "registers retried" [llength $blocked]]

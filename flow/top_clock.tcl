@@ -597,6 +597,9 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer
 detailed_placement
 check_placement -verbose
 
+# The top's router sees the partitions through abstracts without M5 obstructions and blocks M5
+# over them with routing obstructions (flow/top_abstracts.tcl).
+source flow/top_abstracts.tcl
 write_db $out/6_1_cts.odb
 estimate_parasitics -placement
 set htree [format "%d buffers, tap spread %.1f ps" [dict size $::clock_buffers] $tap_spread]

@@ -56,12 +56,21 @@ $(OUT)/6_3_detail_route.odb: $(OUT)/detail_route.hash
 
 # ECO on the routed database: the clock pins' width and the last hold misses on extracted parasitics
 $(OUT)/eco.hash: $(OUT)/6_3_detail_route.odb FORCE
-	@$(STAMP) $@ $< flow/setup.tcl flow/stage_figures.tcl flow/route_eco.tcl $(CONSTRAINTS) \
+	@$(STAMP) $@ $< flow/setup.tcl flow/stage_figures.tcl flow/eco_repair.tcl flow/route_eco.tcl $(CONSTRAINTS) \
 	  --setting HOLD_MARGIN=$(HOLD_MARGIN) --setting ROUTING_LAYERS=$(ROUTING_LAYERS) \
 	  --setting CLOCK_LAYERS=$(CLOCK_LAYERS)
 
+# The routing stops with exit status 3 when the router finds a pin without an access point
+# (DRT-1231); it then runs again in a fresh session with that register's signal nets freed too.
 $(OUT)/6_4_eco.odb: $(OUT)/eco.hash
-	$(OPENROAD) -log $(OUT)/logs/6_4_eco.log flow/route_eco.tcl
+	rm -f $(OUT)/6_4_eco.blocked $(OUT)/6_4_eco.failed.odb
+	$(OPENROAD) -log $(OUT)/logs/6_4_eco.log flow/eco_repair.tcl
+	@attempt=1; while :; do \
+	  status=0; $(OPENROAD) -log $(OUT)/logs/6_4_eco_route$$attempt.log flow/route_eco.tcl || status=$$?; \
+	  if [ $$status -ne 3 ]; then exit $$status; fi; \
+	  if [ $$attempt -ge 4 ]; then echo "ECO route stopped on DRT-1231 in $$attempt sessions"; exit 1; fi; \
+	  attempt=$$((attempt + 1)); \
+	done
 
 # Sign-off times each corner in a session of its own, and hold inside the lane came out a few ps
 # worse there than in the flow, so the lane's ECO repairs to a wider margin than the earlier

@@ -12,7 +12,7 @@ $(OUT)/6_1_cts.odb $(OUT)/6_2_global_route.odb $(OUT)/6_3_detail_route.odb $(OUT
 
 # This recipe replaces the partitions' clock-tree stage for the top
 $(OUT)/cts.hash: $(OUT)/5_detail_place.odb FORCE
-	@$(STAMP) $@ $< flow/setup.tcl flow/stage_figures.tcl flow/top_clock.tcl $(CONSTRAINTS) $(FINAL_PARTITION_VIEWS) \
+	@$(STAMP) $@ $< flow/setup.tcl flow/stage_figures.tcl flow/top_clock.tcl flow/top_abstracts.tcl $(CONSTRAINTS) $(FINAL_PARTITION_VIEWS) \
 	  --setting CLOCK_LATENCY=$(CLOCK_LATENCY) --setting SETUP_MARGIN=$(SETUP_MARGIN) \
 	  --setting HOLD_MARGIN=$(HOLD_MARGIN) --setting ROUTING_LAYERS=$(ROUTING_LAYERS) \
 	  --setting CLOCK_LAYERS=$(CLOCK_LAYERS)
