@@ -539,6 +539,20 @@ foreach name [dict keys $clock_buffers] {
 foreach net $htree_nets {
   assign_ndr -ndr htree -net $net
 }
+
+# The tree builder gives the nets of its own trees a rule of double spacing too. The top routes its
+# clock nets on M6 and M7 only, and with those rules on 573 nets a global route of the tree stage
+# stayed at 68,009 overflow after 15 extra iterations; without them it read 4,609 after 5. Only the
+# H-tree keeps a rule.
+set ndr_removed 0
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] ne "htree"} {
+    $net setNonDefaultRule NULL
+    incr ndr_removed
+  }
+}
+puts "clock nets without a rule outside the H-tree: $ndr_removed"
 set_dont_touch [get_cells htree_*]
 
 # Port budgets now count from the built tree
