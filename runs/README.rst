@@ -338,6 +338,36 @@ reports' own lines, the cause and the fix.
      - 15,650 to 72,873
      - 
      - 
+   * - Search ECO route in sessions of its own, retried after DRT-1231 (search_signoff.rst)
+     - ``cfc8582``
+     - nrm_search
+     - ECO route 0 violations (second session), GDS, views
+     - +9.1
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 4,675.4
+   * - Search full sign-off on that build, then again without the port-hold row (search_signoff.rst)
+     - ``cfc8582``
+     - nrm_search
+     - SIGNOFF PASS (second run)
+     - +9.5
+     - 0
+     - +4.85
+     - 0
+     - 0
+     - 4,675.4
+   * - Top global-route trials with the routing abstracts and without the tree builder's rules (top_route.rst)
+     - ``cfecfbf`` databases
+     - nrm_top
+     - global route, trials stopped
+     - 
+     - 
+     - 
+     - 1,067 to 80,129
+     - 
+     - 
 
 Records
 -------
@@ -353,9 +383,11 @@ Records
 - lane_signoff.rst: the lane's full sign-off runs, before and after the ECO stage.
 - search_floorplan.rst: floorplan B's detours and floorplan C.
 - search_signoff.rst: the search partition's first full sign-off, the ECO stage's port reference,
-  the global route's port repair and the ECO route's DRT-1231 stops.
+  the global route's port repair, the ECO route's DRT-1231 stops, the retry in a fresh session
+  and the sign-off PASS.
 - top_route.rst: clock gates copied at the top, padding, the top's global-route overflow and its
-  trials (the router's halved M6 over the partitions, the nets held at the central channel).
+  trials (the router's halved M6 over the partitions, the nets held at the central channel), the
+  routing abstracts and the tree builder's rules.
 - signoff.csv: the figures of the last recorded sign-off run of each level, written by
   ``signoff run ... --record``.
 - pictures/: layout pictures of each level.

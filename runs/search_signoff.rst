@@ -115,3 +115,46 @@ THREADS=4 final_views``, 1,496 hold buffers at 10 ps) also stopped on ``DRT-1231
 sign-off PASS therefore stands on the ``faef896`` build only. Not yet tried: the 6_3 stage's
 router settings in the ECO's full route, routing the clock nets first, and keeping the global
 route's guides of the untouched nets.
+
+ECO route in sessions of its own
+--------------------------------
+
+The ECO stage is now two scripts. ``flow/eco_repair.tcl`` widens the clock pins, repairs hold,
+takes the wires off the touched nets and writes ``6_4_eco.unrouted.odb``; ``flow/route_eco.tcl``
+routes it. When the router stops on ``DRT-1231``, the script writes the register's name to
+``6_4_eco.blocked`` and exits with status 3, and the make rule runs it again in a fresh session
+with that register's signal nets freed too (up to four sessions). Retried in the session that
+had stopped, the same step had gone to thousands of violations.
+
+``make LEVEL=nrm_search THREADS=8 final_views`` (commit ``cfc8582``; the first routing session
+ran under the rule's first form, whose shell stopped on status 3, and the second was started by
+hand with the same command): the repair found 56 endpoints under 5 ps and inserted 59 buffers,
+120 nets were routed again. The first session went 80, 41 and stopped on ``DRT-1231`` at
+``u_loader.g_entry[2].data[120]$_DFF_P_/SI``. The second, with that register's four signal nets
+freed, went 96, 41, 40, 2, 2, 0 in 23 minutes. Stage report on the extracted route:
+
+::
+
+  setup at SS: WNS 9.1 ps, TNS 0.0 ps
+  hold at FF: WNS 5.0 ps, TNS 0.0 ps
+  hold before the ECO: -1.3 ps
+  router violations: 0
+  registers retried: 1
+  hold buffers 2.43% of cell area
+  cells 35533: LVT 27.6%, RVT 71.4%, SLVT 1.0%
+
+The finishing stage's report reads setup -15.8 ps (TNS -259.2 ps): like the detailed-route stage,
+it reads the constraints before the parasitics, so its port reference register is the one of the
+placement. Sign-off reads setup +9.5 ps on the same database (below).
+
+Full sign-off, ``signoff run signoff/nrm_search.toml -j 8 --record`` on this build: every check
+passed but ``slack``, and ``slack`` failed only because the pending row for the port hold
+misses found nothing left to fail ("nothing fails under the pending row nrm_search:slack: remove
+the row"). Figures: setup slack +9.5 ps, hold slack +4.85 ps, power 45.9 mW, 24,919 timed
+endpoints. The row is removed, and the run is repeated (run table).
+
+Repeated with the row removed (``signoff run signoff/nrm_search.toml -j 3 --record``, same
+build): **SIGNOFF PASS nrm_search**, 27 checks passed, none failed (not applicable: frozen,
+antenna, rebuilt, levels, goals, faults, record). Setup slack +9.5 ps at SS, hold slack +4.85 ps,
+power 45.9 mW (an estimate: the SRAMs have a typical view only). The figures are in
+runs/signoff.csv.

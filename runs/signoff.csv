@@ -24,16 +24,16 @@ nrm_search,bench_list_bytes_per_cycle,32
 nrm_search,bench_runend_bytes_per_cycle,32
 nrm_search,bench_stream_end_ns,4160.5
 nrm_search,bench_stream_start_ns,92.4
-nrm_search,cell_area_um2,4667.51
+nrm_search,cell_area_um2,4675.43
 nrm_search,core_area_um2,20227.8
 nrm_search,die_area_um2,21114.5
 nrm_search,excepted_endpoints,9350
 nrm_search,exceptions,11
-nrm_search,hold_slack_ns,-0.009604
+nrm_search,hold_slack_ns,0.00485
 nrm_search,max_delays_ns,20.3125
 nrm_search,period_ns,0.9375
-nrm_search,power_mw,45.893
-nrm_search,setup_slack_ns,0.011768
+nrm_search,power_mw,45.9184
+nrm_search,setup_slack_ns,0.009533
 nrm_search,synth_cells,31281
 nrm_search,timed_endpoints,24919
-nrm_search,wire_length_um,266081
+nrm_search,wire_length_um,268407

@@ -161,3 +161,43 @@ and about 525 on the halved M6 over 90 um of partitions.
 Most of the overflow lies between y 180 and 220 um in every trial. With the flow's settings the
 tree stage (9,821 hold buffers, 175 gate copies) overflowed 86,311 after two extra iterations
 (above), the placement 16,710 after five.
+
+Routing abstracts without M5 obstructions, and the tree's rules
+---------------------------------------------------------------
+
+``flow/top_abstracts.tcl``, sourced at the end of the top's clock-tree stage, reads the
+partitions' abstracts again without their M5 obstruction into a library of their own, swaps each
+partition instance to the master of the same name there, and blocks M5 over each partition with
+routing obstructions that leave a window of M5 spacing plus one wire width around each signal pin
+on M5 (8,069 obstructions). The supply pins stay covered, since the power grid's vias to them are
+built before. The masters keep their names, pins and Liberty cells: a placement-stage check in one
+session read the same worst setup and hold slack before and after the swap (-0.3 ps, -5.9 ps).
+The router's M6 then has 2,874,445 edges before adjustment, against 1,820,075.
+
+Trials on copies in a scratch folder, 2 or 3 threads, ``-allow_congestion`` and a congestion
+report every five extra iterations (overflow summed over the report's gcells):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Result
+   * - abstracts, placement (``5_detail_place.odb`` of ``cfecfbf``), flow settings
+     - 3,534 after 5 (against 16,710); the router then stopped with ``GRT-0228`` (an edge's usage
+       read 65,535) in its sixth iteration, with the 4,913-pin ``clk`` net still unbuilt
+   * - abstracts, tree stage (``6_1_cts.odb`` of ``cfecfbf``), flow settings
+     - 80,129 after 5, 68,866 after 10, 68,009 after 15; after 20 the router took the rule off
+       15 clock nets and went on: 36,211, 32,470, 33,575; stopped. Of the overflow after 10,
+       30,011 was vertical, in the channel between the search partition and lane 3 and east of
+       lane 3, on ``beat_data`` and the merge's ``word_data``
+   * - as above, the tree builder's rule (double spacing) taken off its 573 nets, the H-tree's
+       kept; M6 and M7 adjustment 0.10
+     - 15,359 after 5, 2,169 after 10, 1,067 after 15 (all horizontal, x 160 to 220 um, y 180 to
+       200 um, over lane 3's channel edge); stopped after 20
+   * - as above with the flow's adjustment of 0.25 on M6 and M7
+     - 4,609 after 5, 2,665 after 10 (horizontal, y 180 to 220 um, x 60 to 220 um)
+
+The top routes its clock nets on M6 and M7 only, so every net of the tree builder's own trees
+(the top registers' subtrees and the gate copies') ran there at double spacing. The clock-tree
+stage now takes that rule off every net but the H-tree's. The flow's run with both changes
+follows in the run table.

@@ -39,7 +39,7 @@ at commit `0413362` (see below).
 | Setup at SS, `nrm_lane` routed | met | +16.3 ps | runs/lane_signoff.rst |
 | Hold at FF, `nrm_lane` routed | met | +2.7 ps after the ECO stage (-1.7 ps before) | runs/lane_signoff.rst |
 | Static IR drop, `nrm_lane` | at most 0.6% | 0.46% (estimate, SRAM power) | runs/lane_signoff.rst |
-| Setup and hold at SS and FF, `nrm_search` routed | met | setup +11.8 ps; hold -9.6 ps on 18 input-port paths (missed, before the changed ECO stage) | runs/search_signoff.rst |
+| Setup and hold at SS and FF, `nrm_search` routed | met | setup +9.5 ps, hold +4.85 ps; SIGNOFF PASS | runs/search_signoff.rst, commit `cfc8582` build |
 | Placed setup WNS at SS, `nrm_top` | within about 47 ps | -3.5 ps after detailed placement, search floorplan C | runs/README.rst |
 | Channels between partitions | at most 10 um | 9.91 to 9.96 um | `make check-metrics` on the placed top |
 | Cells, all levels | about 110,000 | about 165,000 (missed) | runs/trial_synthesis.rst |
