@@ -10,7 +10,9 @@ set_dont_use $dont_use_cells
 
 # Partitions route on M2 to M5 and keep M6 and up for the top.
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
-set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) 0.25
+foreach {layers adjustment} $::env(LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 
 # The router stops on overflow by itself, since it runs without -allow_congestion. The figure is
 # read from its final congestion report, which the capture would otherwise hide.

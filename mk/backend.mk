@@ -10,8 +10,10 @@ ROUTING_LAYERS ?= M2-M5
 CLOCK_LAYERS ?= M4-M5
 ROUTE_SETUP_LIMIT ?= -30
 ROUTE_HOLD_LIMIT ?= -5
+# Global-route capacity adjustments, pairs of layer range and fraction withheld
+LAYER_ADJUSTMENTS ?= $(ROUTING_LAYERS) 0.25
 
-export CLOCK_LATENCY SETUP_MARGIN HOLD_MARGIN ROUTING_LAYERS CLOCK_LAYERS ROUTE_SETUP_LIMIT ROUTE_HOLD_LIMIT
+export CLOCK_LATENCY SETUP_MARGIN HOLD_MARGIN ROUTING_LAYERS CLOCK_LAYERS ROUTE_SETUP_LIMIT ROUTE_HOLD_LIMIT LAYER_ADJUSTMENTS
 
 FINAL_VIEWS := $(OUT)/final/$(LEVEL).lef $(OUT)/final/$(LEVEL).v \
   $(foreach corner,slow typical fast,$(OUT)/final/$(LEVEL).$(corner).lib $(OUT)/final/$(LEVEL).$(corner).spef)
@@ -40,7 +42,8 @@ endif
 $(OUT)/global_route.hash: $(OUT)/6_1_cts.odb FORCE
 	@$(STAMP) $@ $< flow/setup.tcl flow/stage_figures.tcl flow/global_route.tcl $(CONSTRAINTS) \
 	  --setting SETUP_MARGIN=$(SETUP_MARGIN) --setting HOLD_MARGIN=$(HOLD_MARGIN) \
-	  --setting ROUTING_LAYERS=$(ROUTING_LAYERS) --setting CLOCK_LAYERS=$(CLOCK_LAYERS)
+	  --setting ROUTING_LAYERS=$(ROUTING_LAYERS) --setting CLOCK_LAYERS=$(CLOCK_LAYERS) \
+	  --setting LAYER_ADJUSTMENTS="$(LAYER_ADJUSTMENTS)"
 
 $(OUT)/6_2_global_route.odb: $(OUT)/global_route.hash
 	$(OPENROAD) -log $(OUT)/logs/6_2_global_route.log flow/global_route.tcl

@@ -5,6 +5,9 @@ ifeq ($(LEVEL),nrm_top)
 # top's clock nets all route there.
 ROUTING_LAYERS := M2-M7
 CLOCK_LAYERS := M6-M7
+# M6 and M7 carry the buses between partitions over them; on a copy of the tree stage the global
+# route's overflow after 15 extra iterations read 1,067 with 0.10 withheld on them, 1,363 with 0.25.
+LAYER_ADJUSTMENTS := M2-M5 0.25 M6-M7 0.10
 
 # From the clock tree on, the top reads the partitions' final timing views
 FINAL_PARTITION_VIEWS := $(foreach p,$(PARTITIONS),$(foreach corner,slow fast,$(BUILD)/$(p)/final/$(p).$(corner).lib))
