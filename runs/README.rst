@@ -368,6 +368,16 @@ reports' own lines, the cause and the fix.
      - 1,067 to 80,129
      - 
      - 
+   * - Lane rebuild with the current global-route and ECO stages, and its full sign-off (lane_signoff.rst)
+     - ``cfc8582``
+     - nrm_lane
+     - SIGNOFF PASS
+     - +13.2
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 4,454.7
 
 Records
 -------

@@ -99,3 +99,49 @@ the ECO, no router violation, setup +14.7 ps and hold +7.2 ps at the stage's end
 ``signoff run signoff/nrm_lane.toml -j 6 --record`` on that build (commit ``faef896``) ended with
 ``SIGNOFF PASS nrm_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals,
 faults, record``: setup +14.4 ps, hold +7.2 ps, 30.2 mW, cell area 4,454.9 um2 (runs/signoff.csv).
+
+Rebuild with the current global-route and ECO stages
+----------------------------------------------------
+
+``make LEVEL=nrm_lane THREADS=4 final_views`` with the global route of commit ``41b8666`` (port
+hold repaired on the routed parasitics) and the ECO stage of commit ``cfc8582`` (routing in
+sessions of its own, ``DRT-1231`` retried in a fresh session with the blocked register's signal
+nets freed). The first routing session ran under the rule's first form, whose shell stopped on
+status 3; the later sessions were started by hand with the rule's commands. Global route: setup
++21.3 ps, hold +4.3 ps; detailed route 0 violations. ECO at 10 ps: 1,711 endpoints, 1,496 hold
+buffers, 2,984 nets routed again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routing session
+     - Violations after each pass
+     - End
+   * - 1
+     - none reported
+     - ``DRT-1231`` at ``u_gather_queue.g_entry[2].stored[181]$_DFF_P_/SE`` in the first pass
+   * - 2 (that register's three signal nets freed)
+     - 2,228, 488
+     - ``DRT-1231`` at ``u_gather_queue.g_entry[6].stored[268]$_DFF_P_/SE``
+   * - 3 (both registers' nets freed)
+     - 2,229, 490, 443, 26, 4, 4, 0
+     - routed, 1 h 16 min at 4 threads
+
+Stage report of the ECO on the extracted route:
+
+::
+
+  setup at SS: WNS 12.7 ps, TNS 0.0 ps
+  hold at FF: WNS 8.7 ps, TNS 0.0 ps
+  hold before the ECO: -2.8 ps
+  router violations: 0
+  registers retried: 2
+  cell area 4454.7 um2, utilization 62.5%
+  hold buffers 9.71% of cell area
+  cells 30378: LVT 31.8%, RVT 67.4%, SLVT 0.8%
+
+Full run ``signoff run signoff/nrm_lane.toml -j 7 --record`` on this build (commit ``9d1e9de``
+checkout, flow of ``cfc8582``): ``SIGNOFF PASS nrm_lane: 27 passed; not applicable: frozen,
+antenna, rebuilt, levels, goals, faults, record``. Setup slack +13.2 ps, hold slack +8.7 ps,
+power 30.2 mW (an estimate, SRAM power), cell area 4,454.7 um2 (runs/signoff.csv). This build's
+views are the ones the top reads from its clock tree on.

@@ -5,19 +5,19 @@ nrm_lane,bench_list_bytes_per_cycle,32
 nrm_lane,bench_runend_bytes_per_cycle,32
 nrm_lane,bench_stream_end_ns,4160.5
 nrm_lane,bench_stream_start_ns,92.4
-nrm_lane,cell_area_um2,4454.88
+nrm_lane,cell_area_um2,4454.73
 nrm_lane,core_area_um2,11693.4
 nrm_lane,die_area_um2,12363.4
 nrm_lane,excepted_endpoints,12402
 nrm_lane,exceptions,11
-nrm_lane,hold_slack_ns,0.007169
+nrm_lane,hold_slack_ns,0.008722
 nrm_lane,max_delays_ns,20.3125
 nrm_lane,period_ns,0.9375
-nrm_lane,power_mw,30.174
-nrm_lane,setup_slack_ns,0.014441
+nrm_lane,power_mw,30.158
+nrm_lane,setup_slack_ns,0.013206
 nrm_lane,synth_cells,22159
 nrm_lane,timed_endpoints,31107
-nrm_lane,wire_length_um,189419
+nrm_lane,wire_length_um,187543
 nrm_search,bench_backtoback_bytes_per_cycle,31.293
 nrm_search,bench_cycles,6031
 nrm_search,bench_list_bytes_per_cycle,32

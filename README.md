@@ -36,8 +36,8 @@ at commit `0413362` (see below).
 | Child gather, uncontended | exactly 12 cycles | 12 | bench `test=latency` |
 | Bench, mutants | all pass | pass at every level | `signoff --only lock,design,bench,coverage,mutants`, commit `3cd043b`; CI |
 | Line and branch coverage | at least 90% | lines and branches: lane 100% and 100%, search 99.7% and 99.7%, top 99.3% and 99.3% | `signoff --only coverage` at every level, RTL of commit `0413362` |
-| Setup at SS, `nrm_lane` routed | met | +16.3 ps | runs/lane_signoff.rst |
-| Hold at FF, `nrm_lane` routed | met | +2.7 ps after the ECO stage (-1.7 ps before) | runs/lane_signoff.rst |
+| Setup at SS, `nrm_lane` routed | met | +13.2 ps; SIGNOFF PASS | runs/lane_signoff.rst, commit `cfc8582` build |
+| Hold at FF, `nrm_lane` routed | met | +8.7 ps after the ECO stage (-2.8 ps before) | runs/lane_signoff.rst |
 | Static IR drop, `nrm_lane` | at most 0.6% | 0.46% (estimate, SRAM power) | runs/lane_signoff.rst |
 | Setup and hold at SS and FF, `nrm_search` routed | met | setup +9.5 ps, hold +4.85 ps; SIGNOFF PASS | runs/search_signoff.rst, commit `cfc8582` build |
 | Placed setup WNS at SS, `nrm_top` | within about 47 ps | -3.5 ps after detailed placement, search floorplan C | runs/README.rst |
