@@ -201,3 +201,29 @@ The top routes its clock nets on M6 and M7 only, so every net of the tree builde
 (the top registers' subtrees and the gate copies') ran there at double spacing. The clock-tree
 stage now takes that rule off every net but the H-tree's. The flow's run with both changes
 follows in the run table.
+
+Flat clock report on the tree stage
+-----------------------------------
+
+``make THREADS=3 clock-report`` on the top's tree stage of commit ``23ef4d8`` (clock tree built
+against the rebuilt lane's and search partition's final views) with the routed partitions'
+``6_final.odb``. The partitions' clock wires are extracted; the top's are estimated on M6 by
+``scripts/clock_parasitics.tcl``, since the top is not routed, so the top's share of these figures
+is an estimate. Excerpt of ``build/nrm_top/clock/clock_report.txt``:
+
+::
+
+  tap arrivals at SS:
+    u_lane0      237.6 ps
+    u_lane1      239.3 ps
+    u_lane2      238.8 ps
+    u_lane3      238.6 ps
+    u_search     246.3 ps
+  registers: 40107, earliest 479.1 ps at u_search/u_banks.g_bank_a[1].u_sram.u_macro/clk, latest 563.0 ps at u_control.beat_seen$_SDFF_PN0_/CLK
+  PASS  tap spread at SS: 8.7 ps (limit 20)
+  PASS  insertion delay at SS: 563.0 ps (limit 595)
+  PASS  skew across registers at SS: 83.9 ps (limit 100)
+  3 passed, 0 failed
+
+The tree stage's own report (placement parasitics): tap spread 3.8 ps, the top's registers from
+490.2 to 563.0 ps, setup +2.1 ps, hold +4.8 ps, 9,820 hold buffers (7.48% of the top's cell area).
