@@ -8,23 +8,21 @@ one x32 LPDDR5X-8533 channel. The block is a top level (`nrm_top`) with four lan
 
 ![nrm_top after detailed placement: lanes 0 to 2 above the central channel, the search partition and lane 3 below it](runs/pictures/nrm_top_placed.png)
 
-The design is **not signed off**. The lane partition gives SIGNOFF PASS in a full run on its
-build of commit `faef896` (runs/lane_signoff.rst, figures in runs/signoff.csv); the global-route
-and ECO stages have changed since, and the lane's rebuild with them stops in the ECO stage
-(DRT-1231, then 1,405 violations after the full re-route). The search partition is routed with floorplan C (runs/search_floorplan.rst);
-its full sign-off run passed every check but hold on 18 input-port paths (-9.6 ps at FF). The
-global route now repairs those ports against the routed clock (worst hold -1.3 ps before the ECO,
-against -10.0 ps), but the ECO stage's detailed route stops on DRT-1231, and its full re-route
-leaves 41 violations, mostly clock wires on M2, so `make` does not finish that level as
-committed, and the search views in use are the first ECO stage's (runs/search_signoff.rst). The
-top has its clock tree in the flow (clock gates copied next to their registers, setup +2.1 ps,
-hold +4.8 ps at the stage), but its global routing does not converge: 86,311 overflow, mostly on
-M6 next to the central channel: of the 2,102 nets that cross between lanes 1 and 2, 1,105 have
-every pin within about 50 um of the channel. The router halves M6 over the partitions, and no
-trial (layer adjustments, the other router, unbuffered long wires) removed the overflow; a
-placement blockage over the channel did not legalize (runs/top_route.rst). The top has no routing, GDS
-or sign-off run. RTL freeze was declared
-at commit `0413362` (see below).
+The design is **not signed off**. Both partitions give SIGNOFF PASS in full runs on their
+rebuilds with the current flow (commit `cfc8582` stages): the lane with setup +13.2 ps and hold
++8.7 ps (runs/lane_signoff.rst), the search partition with setup +9.5 ps and hold +4.85 ps
+(runs/search_signoff.rst); figures in runs/signoff.csv. Their ECO stage now routes in sessions of
+its own and retries a `DRT-1231` stop in a fresh session with the blocked register's nets freed
+(the lane needed three sessions, the search partition two). The top has its clock tree in the
+flow, built against those partitions' views (setup +2.1 ps, hold +4.8 ps at the stage; a flat clock
+report at SS with the top's clock wires estimated reads tap spread 8.7 ps, insertion 563.0 ps,
+skew 83.9 ps). Its global routing does not converge yet. The router had halved M6 over the
+partitions, since their abstracts block M5; the top now routes over abstracts without the M5
+obstruction and blocks M5 with routing obstructions instead (M6 1,820,075 to 2,874,445 edges),
+and the tree builder's double spacing stays on the H-tree only. In trials these took the
+overflow from 68,009 to about 1,100 to 1,400 after 15 extra iterations, still at the central
+channel (runs/top_route.rst). The top has no detailed routing, GDS or sign-off run. RTL freeze
+was declared at commit `0413362` (see below).
 
 ## Targets and results
 
@@ -44,9 +42,9 @@ at commit `0413362` (see below).
 | Channels between partitions | at most 10 um | 9.91 to 9.96 um | `make check-metrics` on the placed top |
 | Cells, all levels | about 110,000 | about 165,000 (missed) | runs/trial_synthesis.rst |
 | Utilization of the partitions | 56% | floorplan 55.3% lane, 55.3% search; routed lane 62.5%, routed search 58.2% (missed) | runs/search_floorplan.rst, runs/lane_signoff.rst |
-| Tap arrival spread at SS | at most 20 ps | 3.8 ps before legalization (trial on a copy of the top's placement) | runs/htree.rst |
-| Insertion delay, skew | at most 595 ps, 100 ps | latest top register 635.4 ps, top registers over 141 ps (trial; missed) | runs/htree.rst |
-| Hold buffers | under 10% of cell area | 9.72% (lane, routed with the changed ECO stage), 2.26% (search, routed) | runs/lane_signoff.rst, `make check-metrics` |
+| Tap arrival spread at SS | at most 20 ps | 8.7 ps, flat, top's tree stage with its clock wires estimated (estimate) | runs/top_route.rst, `make clock-report` |
+| Insertion delay, skew | at most 595 ps, 100 ps | 563.0 ps, 83.9 ps, same run (estimate; the routed top is not built) | runs/top_route.rst, `make clock-report` |
+| Hold buffers | under 10% of cell area | 9.71% (lane, routed), 2.43% (search, routed), 7.48% (top, tree stage) | stage reports of the rebuilds, runs/lane_signoff.rst, runs/search_signoff.rst |
 | SLVT share | at most 35% of cells | 0.8% (lane, routed) | runs/lane_signoff.rst |
 | Static IR drop, top | at most 1.4% | not measured yet | |
 
@@ -94,11 +92,9 @@ reason from a report, a review or a failing test, and coverage runs in CI from t
 ## Open items
 
 Misses stand in signoff/pending with their figures. The main ones are the top level's size (the
-merge's receive and item buffers), the routed partitions' utilization, the partitions' rebuild
-and sign-off with the changed ECO stage, the top's clock insertion and skew (the merge's
-receive rows end their gated subtrees about 95 ps late, and scan hops between subtrees need hold
-repair), and everything after placement at the top: the H-tree in the flow's build, routing,
-views, full sign-off in both modes, flat timing and the tap-spread report.
+merge's receive and item buffers), the routed partitions' utilization, and everything after the
+clock tree at the top: global routing to no overflow, detailed routing, ECO, GDS, full sign-off in
+both modes, flat timing, the extracted clock report, top IR drop and scan shift on the routed top.
 
 A flow script must not be edited while a run uses it: OpenROAD reads the script as it runs, and
 two runs stopped at their end on the edited text.
