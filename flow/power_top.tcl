@@ -11,9 +11,14 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # The deck wants V6 cuts further apart than pdngen's default and M8 to M9 vias on a wider pitch.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# Each stack from M5 to M8 keeps two rows of cuts. With cuts over the whole 1.6 um width of an M8
+# strap, every stack cut the M6 tracks under that strap: the global router then read zero
+# horizontal capacity in the rows under each M8 strap over the partitions, and about half the
+# overflow left at the central channel lay there. With two rows a stack's M6 pad is 0.132 um
+# tall instead of 1.536 um.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 2
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Partitions: their M5 supply pins meet the M8 straps that cross them
 define_pdn_grid -name partitions -macro -cells {nrm_lane nrm_search} -halo {0 0 0 0}
-add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.078 -max_rows 2
