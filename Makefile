@@ -73,7 +73,7 @@ $(OUT)/2_floorplan.odb: $(OUT)/floorplan.hash
 
 # Power grid
 $(OUT)/power.hash: $(OUT)/2_floorplan.odb FORCE
-	@$(STAMP) $@ $< flow/setup.tcl flow/power_grid.tcl flow/power_top.tcl
+	@$(STAMP) $@ $< flow/setup.tcl flow/power_grid.tcl $(if $(PARTITIONS),flow/power_top.tcl)
 
 $(OUT)/3_power.odb: $(OUT)/power.hash
 	$(OPENROAD) -log $(OUT)/logs/3_power.log flow/power_grid.tcl
