@@ -227,3 +227,24 @@ is an estimate. Excerpt of ``build/nrm_top/clock/clock_report.txt``:
 
 The tree stage's own report (placement parasitics): tap spread 3.8 ps, the top's registers from
 490.2 to 563.0 ps, setup +2.1 ps, hold +4.8 ps, 9,820 hold buffers (7.48% of the top's cell area).
+
+Zero-capacity rows under the M8 straps
+--------------------------------------
+
+A trial on the tree stage of commit ``23ef4d8`` (flow settings, M6 and M7 adjustment 0) read
+4,740 overflow after 5 extra iterations and 2,580 after 10. Of the 2,580, 1,377 lay on gcell
+edges of zero horizontal capacity. Their y positions (186.4, 189.2, 205.8, 208.6, 226.3 and
+229.1 um, among others) are those of the M8 straps (1.6 um wide, from y 5.0 um on a 20 um pitch,
+VDD and VSS 1.6 um apart), and their x positions repeat about every 5.4 um, the pitch of the
+partitions' M5 supply pins. The stacks from M8 down to M5 had cuts over the whole strap width,
+so each stack's M6 pad was 1.536 um tall, and every M6 track under an M8 strap was cut at each
+supply pin: the router's total M6 capacity fell only about 1.5%, but no horizontal wire could run
+under an M8 strap over a partition.
+
+The top's power stage now gives those stacks two rows of cuts (``add_pdn_connect -max_rows 2``).
+On a scratch copy of the floorplan, the 1,760 stacks' M6 pads became 0.132 um tall instead of
+1.536 um; the grid stayed connected (``All shapes on net VDD are connected``, VSS alike). The
+stacks' resistance rises with fewer cuts; the top's IR drop has not been measured with them. The
+top's build from the power stage with this change was started at the end of this session
+(``make LEVEL=nrm_top THREADS=8 global_route``, commit ``d303513``); its global route had not
+ended when this record was written.
