@@ -378,6 +378,26 @@ reports' own lines, the cause and the fix.
      - 0
      - 0
      - 4,454.7
+   * - Top global-route trial on the rebuilt tree stage; zero-capacity rows under the M8 straps (top_route.rst)
+     - ``23ef4d8`` databases
+     - nrm_top
+     - global route, trial stopped
+     - 
+     - 
+     - 
+     - 2,580 after 10 extra iterations (1,377 on zero-capacity edges)
+     - 
+     - 
+   * - Flat clock report at SS on the top's tree stage (top_route.rst)
+     - ``23ef4d8``
+     - all
+     - clock tree (top), routed partitions
+     - 
+     - 
+     - 
+     - 
+     - 
+     - tap spread 8.7 ps, insertion 563.0 ps, skew 83.9 ps (estimates)
 
 Records
 -------

@@ -21,7 +21,9 @@ partitions, since their abstracts block M5; the top now routes over abstracts wi
 obstruction and blocks M5 with routing obstructions instead (M6 1,820,075 to 2,874,445 edges),
 and the tree builder's double spacing stays on the H-tree only. In trials these took the
 overflow from 68,009 to about 1,100 to 1,400 after 15 extra iterations, still at the central
-channel (runs/top_route.rst). The top has no detailed routing, GDS or sign-off run. RTL freeze
+channel. Half of what was left lay in rows where the power grid's stacks from M8 to the partitions'
+M5 pins cut every M6 track under an M8 strap; those stacks now keep two rows of cuts, and the
+top's rebuild with them had not finished global routing when this was written (runs/top_route.rst). The top has no detailed routing, GDS or sign-off run. RTL freeze
 was declared at commit `0413362` (see below).
 
 ## Targets and results
