@@ -161,6 +161,8 @@ Power
 
 The block has one supply (``VDD`` and ``VSS``). Its top level carries a mesh on M8 and M9 that
 joins the partitions' M5 supply pins through via stacks, and its supply pins are the M9 straps.
+Each stack from M5 to M8 has two rows of cuts, so that it leaves the M6 tracks under an M8 strap
+free for signals; the top's IR drop with these stacks has not been measured yet.
 The chip connects bumps of 16 um, with each rail on a 50 um pitch, straight onto these straps.
 Static IR drop is budgeted at 2% of the supply per rail from the bumps to the cells, shared as
 0.6% inside a partition and 1.4% at the top.
