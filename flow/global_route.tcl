@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/stage_figures.tcl
+source flow/clock_pins.tcl
 read_db $out/6_1_cts.odb
 set ::clock_tree_built 1
 read_constraints constraints/$level.func.sdc
@@ -51,13 +52,14 @@ estimate_parasitics -global_routing
 # the pick left the search partition's input ports 12 ps short of their hold at FF after detailed
 # routing.
 read_constraints constraints/$level.func.sdc
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_passes 5
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_passes 5 -skip_gate_cloning
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 40
 global_route -start_incremental
 detailed_placement
 set overflow [route_globally -end_incremental \
   -congestion_report_file $out/reports/6_2_congestion_repaired.rpt]
 check_placement -verbose
+check_clock_pins 6_2_global_route
 
 estimate_parasitics -global_routing
 report_stage_figures 6_2_global_route [list overflow $overflow]

@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/stage_figures.tcl
+source flow/clock_pins.tcl
 read_db $out/5_detail_place.odb
 read_constraints constraints/$level.func.sdc
 source $platform/setRC.tcl
@@ -604,12 +605,14 @@ report_clock_skew -scenes slow > $out/reports/6_1_cts.skew.txt
 report_clock_skew -hold -scenes fast >> $out/reports/6_1_cts.skew.txt
 
 # Setup and hold at both corners, as in the partitions
+# Gate cloning is off: it copied clock gates without their clock pin (flow/clock_pins.tcl).
 repair_design
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_gate_cloning
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
+check_clock_pins 6_1_cts
 
 # The top's router sees the partitions through abstracts without M5 obstructions and blocks M5
 # over them with routing obstructions (flow/top_abstracts.tcl).

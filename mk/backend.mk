@@ -40,7 +40,7 @@ endif
 
 # Global route
 $(OUT)/global_route.hash: $(OUT)/6_1_cts.odb FORCE
-	@$(STAMP) $@ $< flow/setup.tcl flow/stage_figures.tcl flow/global_route.tcl $(CONSTRAINTS) \
+	@$(STAMP) $@ $< flow/setup.tcl flow/stage_figures.tcl flow/clock_pins.tcl flow/global_route.tcl $(CONSTRAINTS) \
 	  --setting SETUP_MARGIN=$(SETUP_MARGIN) --setting HOLD_MARGIN=$(HOLD_MARGIN) \
 	  --setting ROUTING_LAYERS=$(ROUTING_LAYERS) --setting CLOCK_LAYERS=$(CLOCK_LAYERS) \
 	  --setting LAYER_ADJUSTMENTS="$(LAYER_ADJUSTMENTS)"

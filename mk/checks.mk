@@ -20,7 +20,7 @@ else \
 fi
 endef
 
-.PHONY: test check-targets check-targets-bad check-metrics check-metrics-bad xcheck xcheck-bad
+.PHONY: test check-targets check-targets-bad check-metrics check-metrics-bad check-clock-pins-bad xcheck xcheck-bad
 
 test:
 	scripts/ci_steps.sh
@@ -48,6 +48,12 @@ check-metrics-bad:
 	$(call expect_failure,bad_utilization,scripts/check_metrics.py $(CHECK_SCRATCH)/bad_metrics.odb,^FAIL .*utilization .*target 55.0 to 57.0)
 	@BAD_ODB=$(CHECK_SCRATCH)/bad_top.odb $(OPENROAD_SCRIPT) tests/cases/bad_top_channels.tcl >$(CHECK_SCRATCH)/bad_top.tcl.log 2>&1
 	$(call expect_failure,bad_channels,scripts/check_metrics.py $(CHECK_SCRATCH)/bad_top.odb,^FAIL .*channel .* 15.00 um)
+
+# The flow's clock-pin check, on a placed partition with one register's clock pin disconnected
+check-clock-pins-bad:
+	$(call expect_failure,bad_clock_pin,GOOD_ODB=$(SEARCH_PLACED) $(OPENROAD_SCRIPT) tests/cases/bad_clock_pin.tcl,bad_clock_pin: 1 clock pins unconnected)
+	@grep -q '^placed: every clock pin is connected' $(CHECK_SCRATCH)/bad_clock_pin.log || \
+	  { echo "FAIL  bad_clock_pin: the check did not pass on the database as placed"; exit 1; }
 
 # Four-state reset check
 xcheck:

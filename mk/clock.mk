@@ -11,11 +11,11 @@ LAYER_ADJUSTMENTS := M2-M5 0.25 M6-M7 0.10
 
 # From the clock tree on, the top reads the partitions' final timing views
 FINAL_PARTITION_VIEWS := $(foreach p,$(PARTITIONS),$(foreach corner,slow fast,$(BUILD)/$(p)/final/$(p).$(corner).lib))
-$(OUT)/6_1_cts.odb $(OUT)/6_2_global_route.odb $(OUT)/6_3_detail_route.odb $(OUT)/6_final.odb: private export PARTITION_VIEW = final
+$(OUT)/6_1_cts.odb $(OUT)/6_2_global_route.odb $(OUT)/6_3_detail_route.odb $(OUT)/6_4_eco.odb $(OUT)/6_final.odb: private export PARTITION_VIEW = final
 
 # This recipe replaces the partitions' clock-tree stage for the top
 $(OUT)/cts.hash: $(OUT)/5_detail_place.odb FORCE
-	@$(STAMP) $@ $< flow/setup.tcl flow/stage_figures.tcl flow/top_clock.tcl flow/top_abstracts.tcl $(CONSTRAINTS) $(FINAL_PARTITION_VIEWS) \
+	@$(STAMP) $@ $< flow/setup.tcl flow/stage_figures.tcl flow/top_clock.tcl flow/top_abstracts.tcl flow/clock_pins.tcl $(CONSTRAINTS) $(FINAL_PARTITION_VIEWS) \
 	  --setting CLOCK_LATENCY=$(CLOCK_LATENCY) --setting SETUP_MARGIN=$(SETUP_MARGIN) \
 	  --setting HOLD_MARGIN=$(HOLD_MARGIN) --setting ROUTING_LAYERS=$(ROUTING_LAYERS) \
 	  --setting CLOCK_LAYERS=$(CLOCK_LAYERS)

@@ -44,6 +44,7 @@ search_chain() {
   step check-targets run_make check-targets LEVEL=nrm_search
   step check-targets-bad run_make check-targets-bad
   step check-metrics-bad run_make check-metrics-bad
+  step check-clock-pins-bad run_make check-clock-pins-bad
 }
 
 synth_chain() {

@@ -71,9 +71,34 @@ report_parasitic_annotation -report_unannotated > $file
 set channel [open $file]
 set annotation [read $channel]
 close $channel
-if {![regexp -line {unannotated\D+(\d+)} $annotation -> unannotated]} {
+if {![regexp -line {^Found (\d+) unannotated drivers\.$} $annotation -> listed]
+    || ![regexp -line {^Found (\d+) partially unannotated drivers\.$} $annotation -> partial]} {
   puts "FAIL  unreadable parasitic annotation report $file"
   exit 1
+}
+# The report lists drivers without loads too (clock-tree dummy loads, unused input ports, tie cells
+# whose output has no reader); a net with a single pin has no wire to extract.
+set section [string range $annotation 0 [string first "partially unannotated" $annotation]]
+set driver_names [regexp -all -inline -line {^ (\S+)$} $section]
+if {[llength $driver_names] != 2 * $listed} {
+  puts "FAIL  annotation report $file lists [expr {[llength $driver_names] / 2}] drivers against $listed counted"
+  exit 1
+}
+set unannotated $partial
+foreach {line name} $driver_names {
+  set port [get_ports -quiet $name]
+  if {$port ne ""} {
+    set net [get_nets -quiet $name]
+  } else {
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+  }
+  if {$net eq ""} {
+    continue
+  }
+  if {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+    puts "unannotated net with loads: [get_full_name $net] (driver $name)"
+    incr unannotated
+  }
 }
 
 # Slack, worst paths and clock skew

@@ -6,10 +6,18 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M6
 file mkdir $::env(FLAT_DIR)/top
 write_verilog -remove_cells {FILLER* TAPCELL*} $::env(FLAT_DIR)/top/nrm_top.v
+# With several corners defined, the estimator writes one file a corner, named after the given one
+# with the corner's name added.
+set spef $::env(FLAT_DIR)/top/nrm_top.spef
+if {[grt::have_routes]} {
+  estimate_parasitics -global_routing -spef_file $spef
+} else {
+  estimate_parasitics -placement -spef_file $spef
+}
 foreach corner {slow fast} {
-  if {[grt::have_routes]} {
-    estimate_parasitics -global_routing -spef_file $::env(FLAT_DIR)/top/nrm_top.$corner.spef
-  } else {
-    estimate_parasitics -placement -spef_file $::env(FLAT_DIR)/top/nrm_top.$corner.spef
+  set written $::env(FLAT_DIR)/top/nrm_top_$corner.spef
+  if {![file exists $written]} {
+    error "the estimator wrote no $written"
   }
+  file rename -force $written $::env(FLAT_DIR)/top/nrm_top.$corner.spef
 }
