@@ -1,6 +1,7 @@
-# Every clock pin of a register or clock gate must be connected. The resizer's gate cloning copied
-# a clock gate of the top without its clock pin, and the registers behind the copy lost their clock
-# (the sign-off equivalence check found 27 such registers; the bench stalled on the netlist).
+# Every clock pin of a register or clock gate must be connected. The tree builder's clock gate
+# cloning once left a clone's clock pin open, and the registers behind it had no clock (sign-off's
+# equivalence check found 27 such registers; the bench stalled on the netlist); static timing saw
+# only unclocked registers, which no stage figure shows.
 proc check_clock_pins {stage} {
   set open {}
   foreach inst [[ord::get_db_block] getInsts] {

@@ -52,7 +52,7 @@ estimate_parasitics -global_routing
 # the pick left the search partition's input ports 12 ps short of their hold at FF after detailed
 # routing.
 read_constraints constraints/$level.func.sdc
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_passes 5 -skip_gate_cloning
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_passes 5
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 40
 global_route -start_incremental
 detailed_placement

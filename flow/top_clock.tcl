@@ -372,6 +372,33 @@ set tree_nets [lmap net [dict values $region_nets] {$net getName}]
 clock_tree_synthesis -clk_nets [join [list {*}$tree_nets {*}$gated_nets ring_clk] " "] \
   -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} -root_buf BUFx12f_ASAP7_75t_R \
   -obstruction_aware -repair_clock_nets
+
+# The tree builder clones a clock gate whose registers lie in several clusters (its "clock gate
+# cloning"), and leaves the clone's clock pin open: the registers behind the clone had no clock
+# (sign-off's equivalence check found 27 such registers on an earlier build, and the bench stalled
+# on that netlist). Each clone, named clone_<n>_<gate>, gets the clock of the gate it copies, which
+# is what the copy computes.
+set clone_clocks 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [[$inst findITerm CLK] getNet] ne "NULL"} {
+    continue
+  }
+  if {![regexp {^clone_\d+_(.+)$} [$inst getName] -> original_name]} {
+    error "clock gate [$inst getName] has no clock and is not a clone"
+  }
+  set original [$block findInst $original_name]
+  if {$original eq "NULL" || [[$original findITerm CLK] getNet] eq "NULL"} {
+    error "clock gate clone [$inst getName]: no clocked gate $original_name"
+  }
+  foreach pin {ENA SE} {
+    if {[[$inst findITerm $pin] getNet] ne [[$original findITerm $pin] getNet]} {
+      error "clock gate clone [$inst getName]: $pin differs from $original_name"
+    }
+  }
+  [$inst findITerm CLK] connect [[$original findITerm CLK] getNet]
+  incr clone_clocks
+}
+puts "clock gate clones given their gate's clock: $clone_clocks"
 detailed_placement
 
 # Clock tree of the top's own registers: each driver (buffer, inverter or clock gate) with the
@@ -605,10 +632,9 @@ report_clock_skew -scenes slow > $out/reports/6_1_cts.skew.txt
 report_clock_skew -hold -scenes fast >> $out/reports/6_1_cts.skew.txt
 
 # Setup and hold at both corners, as in the partitions
-# Gate cloning is off: it copied clock gates without their clock pin (flow/clock_pins.tcl).
 repair_design
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_gate_cloning
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 40
 detailed_placement
 check_placement -verbose

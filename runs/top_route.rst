@@ -248,3 +248,56 @@ stacks' resistance rises with fewer cuts; the top's IR drop has not been measure
 top's build from the power stage with this change was started at the end of this session
 (``make LEVEL=nrm_top THREADS=8 global_route``, commit ``d303513``); its global route had not
 ended when this record was written.
+
+Global route with the two-row stacks
+------------------------------------
+
+``make LEVEL=nrm_top THREADS=8 global_route`` from the power stage with the two-row stacks (commit
+``d303513``; the run continued into this record's session on the same build folder). The first
+global route converged with no overflow:
+
+::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  Total          9248285       1592348           17.22%             0 /  0 /  0
+  [INFO GRT-0018] Total wirelength: 1042728 um
+
+and so did the incremental route after electrical repair (1,584,650 demand, 0 overflow). The run
+was stopped in the setup repair, for the fault below.
+
+Clock gates cloned without their clock pin
+------------------------------------------
+
+Sign-off's power check (``signoff run`` on a scratch configuration that names the tree stage's
+database as the final one, ``--only power,ir``) could not run: the workload stalled on the tree
+stage's netlist (``watchdog: run still going after 30000 ns``). ``--only gatesim`` on the same
+scratch configuration: the synthesized netlist passed every test, the tree stage's netlist failed
+six of nine tests from every start (stalls, and one output beat with extra ones in its data).
+The same check on the floorplan's and the placement's netlists passed 18 of 18. ``--only equiv``
+on the tree stage:
+
+::
+
+  FAIL  equiv        5 of 6 items passed, 113 s
+        fail clocks: 27 of 12517 registers' clocks and edges differ from the synthesised netlist:
+        u_merge.g_lane[0].u_receive.g_row[1].stored[288], ...
+
+A query of the database traced each of the 27 registers (``stored[288]`` to ``stored[296]`` of
+lane 0's receive rows 1 to 3) to a clock gate named ``clone_1_..._u_icg_copy2``, with its ``ENA``
+and ``SE`` pins connected and its ``CLK`` pin open. Static timing saw those registers as
+unclocked, so no stage figure showed it. The setup repair was first suspected: a rebuild with
+``repair_timing -skip_gate_cloning`` made the same three clones, and its log names the tree
+builder (``clock_tree_synthesis``) as their source. The tree builder lists the clone's gated net
+among its clock nets at its start (``Clock net "clonenet_1_..._row_clk_copy2" has 9 sinks``); its
+clock gate cloning splits a gate whose registers lie in several clusters, and leaves the clone's
+clock pin unconnected.
+
+``flow/top_clock.tcl`` now gives each such clone (``clone_<n>_<gate>``, with the same ``ENA`` and
+``SE`` nets as its gate) the clock net of the gate it copies, right after the tree builder, and
+stops on a gate without clock that is not a clone. The tree stage and the global route end with
+``flow/clock_pins.tcl``, which stops the stage when a register's or clock gate's clock pin is
+open. That check stopped the ``-skip_gate_cloning`` rebuild with ``3 clock pins unconnected``; on
+the top's placement and the lane's final database it passes; CI runs it on a placed search
+partition with one register's clock pin disconnected (``make check-clock-pins-bad``). The
+clone repair, run alone on the earlier tree-stage database, connected the three clones, and the
+clock-pin check then passed.
