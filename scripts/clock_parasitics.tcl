@@ -1,4 +1,5 @@
-# Netlist and placement-estimated SPEF at SS of one level's clock-tree database, for flat clock timing
+# Netlist and SPEF at SS of one level's database, for flat clock timing: extracted from a routed
+# database, estimated from the placement of one that is not routed
 set level $::env(LEVEL)
 set platform $::env(PLATFORM_DIR)
 set folder $::env(CLOCK_DIR)
@@ -37,4 +38,22 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 write_verilog -remove_cells [lsort -unique $physical] $folder/$level.v
-estimate_parasitics -placement -spef_file $folder/$level.spef
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  define_process_corner -ext_model_index 0 $platform/rcx_patterns.rules
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $folder/$level.spef
+  puts "$level: parasitics extracted from the routed database"
+} else {
+  estimate_parasitics -placement -spef_file $folder/$level.spef
+  puts "$level: parasitics estimated from the placement"
+}
+set channel [open $folder/$level.parasitics w]
+puts $channel [expr {$routed ? "extracted" : "estimated"}]
+close $channel

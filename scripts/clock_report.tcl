@@ -88,6 +88,14 @@ if {[catch {
   if {[dict size $instances] != 5} {
     error "expected five partition instances, found [dict keys $instances]"
   }
+  foreach level [list nrm_top {*}$partitions] {
+    set file [expr {$level eq "nrm_top" ? "$top_folder/$level.parasitics" : "$folder/$level.parasitics"}]
+    if {[file exists $file]} {
+      set channel [open $file]
+      puts "parasitics of $level: [string trim [read $channel]]"
+      close $channel
+    }
+  }
 
   set ::clock_tree_built 1
   read_sdc constraints/nrm_top.func.sdc
@@ -143,6 +151,24 @@ if {[catch {
     [expr {[dict size $arrivals]}] $first_time $first_pin $last_time $last_pin]
   if {[dict size $views]} {
     puts "partitions timed by their Liberty views: [dict keys $views]"
+  }
+  # Range of each instance's registers, the top's own under nrm_top
+  set ranges {}
+  foreach {pin time} $arrivals {
+    set owner nrm_top
+    foreach instance [dict keys $instances] {
+      if {[string match "$instance/*" $pin] || [string match "$instance (*" $pin]} {
+        set owner $instance
+      }
+    }
+    dict lappend ranges $owner $time
+  }
+  dict for {owner times} $ranges {
+    set sorted [lsort -real $times]
+    set count [llength $sorted]
+    puts [format "  %-10s %6d registers from %.1f to %.1f ps, 1%% at %.1f, 99%% at %.1f" $owner $count \
+      [lindex $sorted 0] [lindex $sorted end] [lindex $sorted [expr {$count / 100}]] \
+      [lindex $sorted [expr {$count - 1 - $count / 100}]]]
   }
 
   set tap_values [dict values $taps]

@@ -1648,6 +1648,17 @@ module nrm_tb;
     Bench::fail($sformatf("watchdog: run still going after %0.0f ns", watchdog_ns));
   end
 
+  // The design's assertions judge nothing before the first reset has acted. From a random start the
+  // top's reset pipeline (two synchronizer stages and the partitions' reset registers) and every
+  // register behind it hold random values for the first cycles, and the search partition's lookup
+  // assertion fired at 1 ns on the top's tree-stage netlist. Both resets are held for 60 ns at the
+  // start, so the assertions are turned on once both are released.
+  initial begin
+    $assertoff;
+    wait (rst_n && ring_rst_n);
+    $asserton;
+  end
+
   always @(posedge clk) cycle <= cycle + 1;
 
   always @(posedge clk) begin
