@@ -301,3 +301,53 @@ the top's placement and the lane's final database it passes; CI runs it on a pla
 partition with one register's clock pin disconnected (``make check-clock-pins-bad``). The
 clone repair, run alone on the earlier tree-stage database, connected the three clones, and the
 clock-pin check then passed.
+
+Rebuild from the tree stage
+---------------------------
+
+``make LEVEL=nrm_top THREADS=8 global_route`` from the placement with the clone repair (commit
+``2714928``). Tree stage:
+
+::
+
+  clock gate clones given their gate's clock: 3
+  htree_top_channel: 2904 registers at SS from 512.2 to 565.2 ps, mean 536.1 ps, target 539.6 ps
+  htree_top_east_lower: 5688 registers at SS from 490.2 to 561.8 ps, mean 538.0 ps, target 539.6 ps
+  tap spread at SS: 3.8 ps
+  [INFO RSZ-0032] Inserted 9916 hold buffers.
+  6_1_cts: every clock pin is connected
+  setup at SS: WNS 2.1 ps, TNS 0.0 ps
+  hold at FF: WNS 4.8 ps, TNS 0.0 ps
+  hold buffers 7.55% of cell area
+
+Sign-off on a scratch configuration that names this tree stage's database as the final one:
+``--only gatesim,equiv`` gave ``PASS equiv 6 of 6`` and ``FAIL gatesim 9 of 18``, every failure
+from the third random start only, on the search partition's lookup assertion at 1 ns
+(``search_lookup.sv:147``). From a random start the top's reset pipeline (two synchronizer stages
+and the registers that feed the partitions' resets) holds random values for its first cycles, so
+the partition ran out of reset with random state before the start reset reached it; the guide to
+that check asks that nothing be judged before reset has acted. The bench now turns the design's
+assertions off until both start resets are released (``$assertoff``, then ``$asserton``). With
+that bench, ``--only gatesim`` passed 18 of 18 on the same database.
+
+Flat clock report on this tree stage, with the routed partitions' clock wires extracted
+(``scripts/clock_parasitics.tcl`` now extracts a routed database) and the top's estimated on M6:
+
+::
+
+  tap spread at SS: u_lane0 237.4, u_lane1 239.2, u_lane2 238.7, u_lane3 238.4, u_search 241.7 ps
+  registers: 40134, earliest 458.5 ps at u_search/u_loader.beat[7]$_SDFFE_PN0P_/CLK,
+    latest 565.2 ps at u_merge.g_lane[0].u_receive.g_row[2].stored[296]$_DFF_P_/CLK
+    nrm_top     12374 registers from 493.1 to 565.2 ps, 1% at 512.6, 99% at 553.6
+    u_lane0      5854 registers from 473.0 to 527.9 ps, 1% at 500.2, 99% at 524.9
+    u_search     4344 registers from 458.5 to 499.9 ps, 1% at 460.0, 99% at 497.6
+  PASS  tap spread at SS: 4.3 ps (limit 20)
+  PASS  insertion delay at SS: 565.2 ps (limit 595)
+  FAIL  skew across registers at SS: 106.7 ps (limit 100)
+
+With the partitions estimated from placement, the same report had read 83.9 ps. Extracted, the
+search partition's registers sit 217 to 258 ps behind its clock pin and the lane's 235 to 290 ps,
+while the top pads its own registers to the mean tap plus the planned 285 ps (target 539.6 ps).
+The top's padding target, not its spread alone, sets the skew: a target at the partitions'
+measured mean would take about 20 ps off the late end. Not done in this build, since the global
+route had started on this tree stage.
