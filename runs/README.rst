@@ -398,6 +398,36 @@ reports' own lines, the cause and the fix.
      - 
      - 
      - tap spread 8.7 ps, insertion 563.0 ps, skew 83.9 ps (estimates)
+   * - Top tree stage and global route, clone repair (top_route.rst)
+     - ``2714928``
+     - nrm_top
+     - global route
+     - +6.6
+     - 0
+     - +0.6
+     - 0
+     - 
+     - 9,737.5
+   * - Flat timing, top tree stage estimated (flat_timing.rst)
+     - ``33aa2c9``
+     - all
+     - top tree stage, partitions routed
+     - func SS +2.1, FF +266.4
+     - 0
+     - func SS -18.3, FF -9.4; shift SS -18.7, FF -8.3
+     - 
+     - 
+     - 
+   * - Flat clock report, top tree stage, partitions extracted (top_route.rst)
+     - ``e36ed29``
+     - all
+     - top tree stage, partitions routed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - tap spread 4.3 ps, insertion 565.2 ps, skew 106.7 ps (missed)
 
 Records
 -------
@@ -417,7 +447,9 @@ Records
   and the sign-off PASS.
 - top_route.rst: clock gates copied at the top, padding, the top's global-route overflow and its
   trials (the router's halved M6 over the partitions, the nets held at the central channel), the
-  routing abstracts and the tree builder's rules.
+  routing abstracts and the tree builder's rules, the M8 straps' zero-capacity rows, the clock gate
+  clones without clock, the bench's assertions before reset, and the converged global route.
+- flat_timing.rst: flat timing of the assembled design on the top's tree stage (estimates).
 - signoff.csv: the figures of the last recorded sign-off run of each level, written by
   ``signoff run ... --record``.
 - pictures/: layout pictures of each level.

@@ -351,3 +351,19 @@ while the top pads its own registers to the mean tap plus the planned 285 ps (ta
 The top's padding target, not its spread alone, sets the skew: a target at the partitions'
 measured mean would take about 20 ps off the late end. Not done in this build, since the global
 route had started on this tree stage.
+
+Global route of the rebuild:
+
+::
+
+  M6             2585407        415459           16.07%             0 /  0 /  0
+  M7             2587395        265409           10.26%             0 /  0 /  0
+  Total          9248285       1590872           17.20%             0 /  0 /  0
+  [INFO GRT-0018] Total wirelength: 1045730 um
+  6_2_global_route: every clock pin is connected
+  setup at SS: WNS 6.6 ps, TNS 0.0 ps
+  hold at FF: WNS 0.6 ps, TNS 0.0 ps
+  clock latency at SS: mean 540.4 ps
+  hold buffers 8.89% of cell area
+
+No overflow after the first route or after either repair. Detailed routing started from it.

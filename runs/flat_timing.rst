@@ -1,0 +1,48 @@
+Flat timing of the assembled design
+===================================
+
+``make flat-timing-estimated THREADS=4 FLAT_TOP_ODB=build/nrm_top/6_1_cts.odb`` (commit
+``33aa2c9``): ``scripts/flat_timing.tcl`` in sta, one run for each mode and corner, with the
+routed partitions' final netlists and extracted SPEF (``read_spef -path`` for each of the five
+instances) and the top's netlist and parasitics from its tree stage (``scripts/top_estimated_views.tcl``,
+placement estimates with clock wires on M6). The top is not routed, so every figure below is an
+estimate, and the SRAMs' arcs come from their typical view at both corners.
+
+::
+
+  PASS  flat func at SS, top parasitics estimated: 0 nets without parasitics
+  PASS  flat func at SS, top parasitics estimated: setup WNS 2.1 ps, TNS 0.0 ps
+  FAIL  flat func at SS, top parasitics estimated: hold WNS -18.3 ps, TNS -52.4 ps
+  PASS  flat func at FF, top parasitics estimated: 0 nets without parasitics
+  PASS  flat func at FF, top parasitics estimated: setup WNS 266.4 ps, TNS 0.0 ps
+  FAIL  flat func at FF, top parasitics estimated: hold WNS -9.4 ps, TNS -958.9 ps
+  PASS  flat shift at SS, top parasitics estimated: 0 nets without parasitics
+  PASS  flat shift at SS, top parasitics estimated: setup WNS 4269.3 ps, TNS 0.0 ps
+  FAIL  flat shift at SS, top parasitics estimated: hold WNS -18.7 ps, TNS -26.4 ps
+  PASS  flat shift at FF, top parasitics estimated: 0 nets without parasitics
+  PASS  flat shift at FF, top parasitics estimated: setup WNS 4524.7 ps, TNS 0.0 ps
+  FAIL  flat shift at FF, top parasitics estimated: hold WNS -8.3 ps, TNS -732.6 ps
+
+Worst hold paths (``build/flat/paths.MODE.CORNER.txt``):
+
+::
+
+  func SS   -18.33  scan_in[3] -> u_control.u_counter.cnt_data[26]
+            -16.21  scan_in[8] -> u_merge.u_items.g_row[1].stored[286]
+             -5.58  u_lane2/u_gather_queue.word_data[136] -> u_merge.g_lane[2].u_receive.in_data[136]
+  func FF    -9.37  s_axis_tdata[35] -> u_ingress.skid_data[35]
+             -7.92  u_control.u_node.mode_value[16] -> u_control.u_node.out_data[36]
+  shift SS  -18.68  u_lane2/u_gather_queue.word_data[136] -> u_merge.g_lane[2].u_receive.in_data[136]
+  shift FF   -8.29  s_axis_tdata[35] -> u_ingress.skid_data[35]
+
+The same tree-stage database timed as the flow times the top (the partitions as their Liberty
+views, the same estimates) read hold +5.1 ps at SS and +2.6 ps at FF, setup +2.1 ps. Most flat
+misses start at input ports: the constraints count the port budgets from the register nearest the
+mean clock arrival, and in the flat design that mean takes in the partitions' registers, whose
+arrivals lie about 25 ps (lanes) and 58 ps (search) before the top's mean of 537 ps
+(runs/top_route.rst, extracted clock report), so the budgets'
+reference moves earlier and the ports' hold shrinks. The lane-to-merge path ``word_data[136]``
+misses in the flat run alone, where the lane's clock-to-output comes from its netlist and SPEF
+rather than its timing view. Neither has been traced further. These are the figures of a tree
+stage; the routed top's flat timing (``make flat-timing``, from its final netlist and SPEF) has
+not run.
