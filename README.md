@@ -9,22 +9,18 @@ one x32 LPDDR5X-8533 channel. The block is a top level (`nrm_top`) with four lan
 ![nrm_top after detailed placement: lanes 0 to 2 above the central channel, the search partition and lane 3 below it](runs/pictures/nrm_top_placed.png)
 
 The design is **not signed off**. Both partitions give SIGNOFF PASS in full runs on their
-rebuilds with the current flow (commit `cfc8582` stages): the lane with setup +13.2 ps and hold
-+8.7 ps (runs/lane_signoff.rst), the search partition with setup +9.5 ps and hold +4.85 ps
-(runs/search_signoff.rst); figures in runs/signoff.csv. Their ECO stage now routes in sessions of
-its own and retries a `DRT-1231` stop in a fresh session with the blocked register's nets freed
-(the lane needed three sessions, the search partition two). The top has its clock tree in the
-flow, built against those partitions' views (setup +2.1 ps, hold +4.8 ps at the stage; a flat clock
-report at SS with the top's clock wires estimated reads tap spread 8.7 ps, insertion 563.0 ps,
-skew 83.9 ps). Its global routing does not converge yet. The router had halved M6 over the
-partitions, since their abstracts block M5; the top now routes over abstracts without the M5
-obstruction and blocks M5 with routing obstructions instead (M6 1,820,075 to 2,874,445 edges),
-and the tree builder's double spacing stays on the H-tree only. In trials these took the
-overflow from 68,009 to about 1,100 to 1,400 after 15 extra iterations, still at the central
-channel. Half of what was left lay in rows where the power grid's stacks from M8 to the partitions'
-M5 pins cut every M6 track under an M8 strap; those stacks now keep two rows of cuts, and the
-top's rebuild with them had not finished global routing when this was written (runs/top_route.rst). The top has no detailed routing, GDS or sign-off run. RTL freeze
-was declared at commit `0413362` (see below).
+rebuilds with the commit `cfc8582` flow: the lane with setup +13.2 ps and hold +8.7 ps
+(runs/lane_signoff.rst), the search partition with setup +9.5 ps and hold +4.85 ps
+(runs/search_signoff.rst); figures in runs/signoff.csv. The top's global routing now converges
+with no overflow, over routing abstracts without the partitions' M5 obstruction and with the
+power grid's M5 to M8 stacks cut to two rows (runs/top_route.rst): setup +6.6 ps and hold +0.6 ps
+at that stage. On the way, sign-off's equivalence check on the top's tree stage found 27 registers
+without clock behind clock-gate clones that the tree builder had left unclocked; the tree stage
+now connects such clones, and every stage from the tree on stops on an open clock pin. The top's
+detailed routing was running when this was written; it has no ECO, GDS or sign-off run yet.
+A flat clock report with the partitions extracted misses the skew limit (106.7 ps against 100),
+and flat timing on the tree stage misses hold (runs/flat_timing.rst; estimates). RTL freeze was
+declared at commit `0413362` (see below).
 
 ## Targets and results
 
@@ -44,11 +40,12 @@ was declared at commit `0413362` (see below).
 | Channels between partitions | at most 10 um | 9.91 to 9.96 um | `make check-metrics` on the placed top |
 | Cells, all levels | about 110,000 | about 165,000 (missed) | runs/trial_synthesis.rst |
 | Utilization of the partitions | 56% | floorplan 55.3% lane, 55.3% search; routed lane 62.5%, routed search 58.2% (missed) | runs/search_floorplan.rst, runs/lane_signoff.rst |
-| Tap arrival spread at SS | at most 20 ps | 8.7 ps, flat, top's tree stage with its clock wires estimated (estimate) | runs/top_route.rst, `make clock-report` |
-| Insertion delay, skew | at most 595 ps, 100 ps | 563.0 ps, 83.9 ps, same run (estimate; the routed top is not built) | runs/top_route.rst, `make clock-report` |
-| Hold buffers | under 10% of cell area | 9.71% (lane, routed), 2.43% (search, routed), 7.48% (top, tree stage) | stage reports of the rebuilds, runs/lane_signoff.rst, runs/search_signoff.rst |
+| Tap arrival spread at SS | at most 20 ps | 4.3 ps, flat, top's tree stage (top's clock wires estimated, partitions extracted; estimate) | runs/top_route.rst, `make clock-report`, commit `e36ed29` |
+| Insertion delay, skew | at most 595 ps, 100 ps | 565.2 ps; skew 106.7 ps (missed), same run (estimate; the routed top is not built) | runs/top_route.rst, `make clock-report` |
+| Hold buffers | under 10% of cell area | 9.71% (lane, routed), 2.43% (search, routed), 8.89% (top, global route) | stage reports of the rebuilds, runs/lane_signoff.rst, runs/search_signoff.rst |
 | SLVT share | at most 35% of cells | 0.8% (lane, routed) | runs/lane_signoff.rst |
-| Static IR drop, top | at most 1.4% | not measured yet | |
+| Flat timing, SS and FF, both modes | met | setup met; hold missed, -18.7 ps worst (top's tree stage, estimates) | runs/flat_timing.rst, `make flat-timing-estimated` |
+| Static IR drop, top | at most 1.4% | not measured yet (sign-off's IR check needs the routed top) | |
 
 Figures resting on the SRAMs' timing or power are estimates, because the SRAMs have a typical view
 only and carry a 10% derate.
@@ -62,7 +59,7 @@ into the repository.
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI suite (about 10 minutes on 15 cores): `signoff run --only lock,design,bench,coverage,mutants` at every level, the flow of `nrm_search` through global placement, `signoff run --early` at every level, the floorplan and scan target check, the four-state reset check, and each own check failing on its bad input |
+| `make test` | The CI suite (about 10 minutes on 15 cores): `signoff run --only lock,design,bench,coverage,mutants` at every level, the flow of `nrm_search` through global placement, `signoff run --early` at every level, the floorplan and scan target check, the four-state reset check, and each own check failing on its bad input (the flow's clock-pin check among them) |
 | `tb/run_bench.sh [names]` | Builds the top-level bench with Verilator and runs it |
 | `make place LEVEL=nrm_lane` | One level from synthesis through detailed placement and scan stitching |
 | `make final_views LEVEL=nrm_lane` | A partition through clock tree, routing, the routed-database ECO, fill, GDS and its LEF, Liberty (one corner a session), netlist and SPEF |
@@ -94,9 +91,10 @@ reason from a report, a review or a failing test, and coverage runs in CI from t
 ## Open items
 
 Misses stand in signoff/pending with their figures. The main ones are the top level's size (the
-merge's receive and item buffers), the routed partitions' utilization, and everything after the
-clock tree at the top: global routing to no overflow, detailed routing, ECO, GDS, full sign-off in
-both modes, flat timing, the extracted clock report, top IR drop and scan shift on the routed top.
-
-A flow script must not be edited while a run uses it: OpenROAD reads the script as it runs, and
-two runs stopped at their end on the edited text.
+merge's receive and item buffers), the routed partitions' utilization, the flat skew and hold
+figures above, and everything after global routing at the top: detailed routing, ECO, GDS, full
+sign-off in both modes, flat timing on the routed top, the clock report on the routed top, top IR
+drop and scan shift on the routed top. `make signoff` has not yet run from a clean build to its
+end. The partitions' builds predate hash-only changes to the global-route stage (its
+layer-adjustment setting and the clock-pin check), so `make` on a partition reruns it from global
+routing.
