@@ -474,15 +474,19 @@ proc insert_pads {inst pads} {
   }
 }
 
-# Common latency. The partitions are built to CLOCK_LATENCY behind their clock pin, so the top's
-# registers are padded to the mean tap arrival plus that figure. The tree builder balances neither
+# Common latency. The partitions are built to CLOCK_LATENCY behind their clock pin, but routed and
+# extracted their registers arrive earlier (lane 235 to 290 ps behind the pin, search 217 to 258 ps),
+# and padded to the full figure the top's registers ran to 565 ps, 107 ps after the search
+# partition's earliest (runs/top_route.rst). The top's registers are therefore padded to the mean
+# tap arrival plus CLOCK_LATENCY less TOP_PAD_OFFSET, and no later than 550 ps; a trial with these
+# settings read 91.8 ps of skew in the flat clock report. The tree builder balances neither
 # the gated subtrees against the free registers nor the regional branches against each other, so
 # pads go in front of the highest driver whose registers arrive within the tolerance of each
 # other. A subtree that spreads wider first takes the delay that all its registers can share, and
 # then its branches are padded one by one. No pad takes a register past the insertion limit less a
 # margin for routing.
-set target [expr {$tap_mean + $::env(CLOCK_LATENCY)}]
-set latest_limit 570.0
+set target [expr {$tap_mean + $::env(CLOCK_LATENCY) - $::env(TOP_PAD_OFFSET)}]
+set latest_limit 550.0
 set pad_tolerance 20.0
 set pad_group 10
 

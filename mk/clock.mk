@@ -8,6 +8,9 @@ CLOCK_LAYERS := M6-M7
 # M6 and M7 carry the buses between partitions over them; on a copy of the tree stage the global
 # route's overflow after 15 extra iterations read 1,067 with 0.10 withheld on them, 1,363 with 0.25.
 LAYER_ADJUSTMENTS := M2-M5 0.25 M6-M7 0.10
+# The top's registers are padded to this much under the partitions' planned latency
+TOP_PAD_OFFSET := 20
+export TOP_PAD_OFFSET
 
 # From the clock tree on, the top reads the partitions' final timing views
 FINAL_PARTITION_VIEWS := $(foreach p,$(PARTITIONS),$(foreach corner,slow fast,$(BUILD)/$(p)/final/$(p).$(corner).lib))
@@ -18,7 +21,7 @@ $(OUT)/cts.hash: $(OUT)/5_detail_place.odb FORCE
 	@$(STAMP) $@ $< flow/setup.tcl flow/stage_figures.tcl flow/top_clock.tcl flow/top_abstracts.tcl flow/clock_pins.tcl $(CONSTRAINTS) $(FINAL_PARTITION_VIEWS) \
 	  --setting CLOCK_LATENCY=$(CLOCK_LATENCY) --setting SETUP_MARGIN=$(SETUP_MARGIN) \
 	  --setting HOLD_MARGIN=$(HOLD_MARGIN) --setting ROUTING_LAYERS=$(ROUTING_LAYERS) \
-	  --setting CLOCK_LAYERS=$(CLOCK_LAYERS)
+	  --setting CLOCK_LAYERS=$(CLOCK_LAYERS) --setting TOP_PAD_OFFSET=$(TOP_PAD_OFFSET)
 
 $(OUT)/6_1_cts.odb: $(OUT)/cts.hash
 	$(OPENROAD) -log $(OUT)/logs/6_1_cts.log flow/top_clock.tcl

@@ -367,3 +367,33 @@ Global route of the rebuild:
   hold buffers 8.89% of cell area
 
 No overflow after the first route or after either repair. Detailed routing started from it.
+
+Padding target and the skew
+---------------------------
+
+Trial on a scratch copy of the flow (tree stage from the same placement, 4 threads) with the top's
+padding target 20 ps under the mean tap arrival plus 285 ps (519.6 ps against 539.6 ps) and the
+latest pad limit at 550 ps instead of 570 ps:
+
+::
+
+  htree_top_channel: 2904 registers at SS from 496.1 to 550.3 ps, mean 513.2 ps, target 519.6 ps
+  htree_top_east_lower: 5688 registers at SS from 464.2 to 542.5 ps, mean 510.1 ps, target 519.6 ps
+  setup at SS: WNS 4.7 ps, TNS 0.0 ps
+  hold at FF: WNS 4.5 ps, TNS 0.0 ps
+  hold buffers 7.48% of cell area
+
+``make clock-report`` on that tree stage (partitions extracted, top estimated):
+
+::
+
+  nrm_top     12374 registers from 465.1 to 550.3 ps, 1% at 496.9, 99% at 531.7
+  u_search     4344 registers from 458.5 to 499.9 ps, 1% at 460.0, 99% at 497.6
+  PASS  tap spread at SS: 4.3 ps (limit 20)
+  PASS  insertion delay at SS: 550.3 ps (limit 595)
+  PASS  skew across registers at SS: 91.8 ps (limit 100)
+
+The flow now pads to that target (``TOP_PAD_OFFSET = 20`` in mk/clock.mk) with the 550 ps limit.
+The top's build that was routing when this was written comes from the earlier target (commit
+``2714928`` tree stage), so its figures are those of the section above; the next build of the top
+starts again from its tree stage.
