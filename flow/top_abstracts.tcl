@@ -19,8 +19,10 @@ proc top_routing_abstracts {} {
   set tech [$db getTech]
   set block [ord::get_db_block]
   set m5 [$tech findLayer M5]
-  # Window around a signal pin: M5 spacing and one wire width each side
-  set window [expr {[$m5 getSpacing] + [$m5 getWidth]}]
+  # Window around a signal pin: one wire width and the M5 spacing to a wide shape each side. The
+  # obstruction is a wide shape, and the spacing table asks 0.072 um next to one; windows of the
+  # minimum spacing (0.024 um) left 70 M5 spacing violations at the pins on the central channel.
+  set window [expr {[$m5 getSpacing [[$block getDieArea] dx]] + [$m5 getWidth]}]
 
   # The partitions' abstracts without their M5 obstruction, read as a library of their own, so
   # that timing links the new masters to the partitions' Liberty cells by name

@@ -428,6 +428,16 @@ reports' own lines, the cause and the fix.
      - 
      - 
      - tap spread 4.3 ps, insertion 565.2 ps, skew 106.7 ps (missed)
+   * - Top detailed route, commit ``2714928`` global route (top_route.rst)
+     - ``2714928``
+     - nrm_top
+     - detailed route, 82 violations from the 5th to the 11th iteration (still running)
+     - 
+     - 
+     - 
+     - 0
+     - 82 (70 M5 at the pin windows, 12 M7 at the clock ports)
+     - 
 
 Records
 -------

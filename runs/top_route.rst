@@ -397,3 +397,42 @@ The flow now pads to that target (``TOP_PAD_OFFSET = 20`` in mk/clock.mk) with t
 The top's build that was routing when this was written comes from the earlier target (commit
 ``2714928`` tree stage), so its figures are those of the section above; the next build of the top
 starts again from its tree stage.
+
+Detailed routing of the rebuild
+-------------------------------
+
+``make LEVEL=nrm_top THREADS=8 final_views`` started detailed routing at 06:15 from the global
+route above (commit ``2714928`` flow). The router's counts after each iteration:
+
+::
+
+  0th optimization iteration    18,582  (35 min)
+  1st                            3,072  (31 min)
+  2nd                            2,188
+  3rd                              113
+  4th                               85
+  5th to 10th                       82  (guides tiles and stubborn tiles, 10 to 20 min each)
+
+Its violation report after the 10th iteration (``6_3_route_drc.rpt-10.rpt``) holds 82:
+
+- 70 ``Metal Spacing`` on M5 between a net's wire and the M5 routing obstruction over a
+  partition, all on the two edges of the central channel (42 at y 202.30 um, the north row's
+  south edges, and 28 at y 192.28 um, the south row's north edges), each 0.048 um wide and
+  0.084 um deep inside the partition, at the partitions' M5 pins that face the channel
+  (``beat_data[186]``, ``u_merge.g_lane[0].u_receive.word_data[49]`` and others). The pins are
+  0.024 um wide and 0.084 um deep. The windows that ``flow/top_abstracts.tcl`` leaves around each
+  M5 pin are one M5 spacing and one minimum width (0.048 um) on each side, but the obstruction is
+  a wide shape, and the technology's M5 spacing table asks 0.072 um next to shapes wider than
+  0.025 um.
+- 12 on M7 at the die's south edge (y 0 to 0.36 um): ``Metal Spacing``, ``Lef58EolKeepOut`` and
+  ``Rect Only`` between the ``clk`` and ``ring_clk`` port wires and their neighbouring ring
+  ports (``ring_in_data[2]``, ``ring_out_data[3]``, ``ring_in_data[5]``, ``ring_out_data[21]``),
+  where the clock nets' wider rule meets pins one track apart.
+
+The count stayed at 82 from the 5th iteration on, and the run was still going when this was
+written; the detailed-route stage stops on any violation, so ECO, GDS, views and sign-off of the
+top did not run. ``flow/top_abstracts.tcl`` now sizes the windows from the spacing table's value
+next to a wide shape (0.096 um each side); it runs in the tree stage, so the next build of the
+top starts there. Not yet changed: free tracks beside the clock ports, or the port segment of the
+clock nets without the wider rule, which takes the top back to its floorplan or tree stage.
+
