@@ -393,6 +393,10 @@ latest pad limit at 550 ps instead of 570 ps:
   PASS  insertion delay at SS: 550.3 ps (limit 595)
   PASS  skew across registers at SS: 91.8 ps (limit 100)
 
+A global route of that trial tree stage (same scratch copy, 4 threads) routed with no overflow
+(``Total 9248285 1591014 17.20% 0 / 0 / 0``) and again after the electrical repair; it was
+stopped in its hold repair to free the cores, so its timing after routing is not known.
+
 The flow now pads to that target (``TOP_PAD_OFFSET = 20`` in mk/clock.mk) with the 550 ps limit.
 The top's build that was routing when this was written comes from the earlier target (commit
 ``2714928`` tree stage), so its figures are those of the section above; the next build of the top
@@ -427,7 +431,10 @@ Its violation report after the 10th iteration (``6_3_route_drc.rpt-10.rpt``) hol
 - 12 on M7 at the die's south edge (y 0 to 0.36 um): ``Metal Spacing``, ``Lef58EolKeepOut`` and
   ``Rect Only`` between the ``clk`` and ``ring_clk`` port wires and their neighbouring ring
   ports (``ring_in_data[2]``, ``ring_out_data[3]``, ``ring_in_data[5]``, ``ring_out_data[21]``),
-  where the clock nets' wider rule meets pins one track apart.
+  where the clock nets' wider rule meets pins one track apart. The clock pins are 0.048 um
+  wide and 0.4 um tall; their neighbours are 0.024 um away on the 0.064 um M7 pitch. In the
+  partitions ``flow/pins.tcl`` keeps 2 um free on each side of the clock pins; at the top the
+  south pins are spread over the middle 80 um with no such gap.
 
 The count stayed at 82 from the 5th iteration on, and the run was still going when this was
 written; the detailed-route stage stops on any violation, so ECO, GDS, views and sign-off of the

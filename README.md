@@ -16,13 +16,13 @@ with no overflow, over routing abstracts without the partitions' M5 obstruction 
 power grid's M5 to M8 stacks cut to two rows (runs/top_route.rst): setup +6.6 ps and hold +0.6 ps
 at that stage. On the way, sign-off's equivalence check on the top's tree stage found 27 registers
 without clock behind clock-gate clones that the tree builder had left unclocked; the tree stage
-now connects such clones, and every stage from the tree on stops on an open clock pin. The top's
+now connects such clones, and the tree stage and the global route stop on an open clock pin. The top's
 detailed routing went from 18,582 violations to 82 by its 5th iteration and stayed there: 70 M5
 spacing violations at the partitions' pin windows on the central channel, whose width the tree
 stage now takes from the M5 spacing next to a wide shape, and 12 on M7 beside the clock ports. The
 top has no routed database, ECO, GDS or sign-off run yet.
-A flat clock report with the partitions extracted misses the skew limit (106.7 ps against 100),
-and flat timing on the tree stage misses hold (runs/flat_timing.rst; estimates). RTL freeze was
+A flat clock report with the partitions extracted misses the skew limit (106.7 ps against 100);
+the top's padding target is now 20 ps lower, which read 91.8 ps in a trial tree stage. Flat timing on the tree stage misses hold (runs/flat_timing.rst; estimates). RTL freeze was
 declared at commit `0413362` (see below).
 
 ## Targets and results
