@@ -75,4 +75,10 @@ place_pin -pin_name clk -layer $clock_layer -location [list [expr {$middle - 1}]
 place_pin -pin_name ring_clk -layer $clock_layer -location [list [expr {$middle + 1}] $clock_y] \
   -pin_size {0.048 0.4} -force_to_die_boundary
 
-place_pins {*}$pin_layers -min_distance 1 -min_distance_in_tracks
+# At the top the other south pins keep the same gap from the clock pins as in the partitions: with
+# neighbours one M7 track away, the clock nets' wider rule left 12 spacing violations there.
+set exclude {}
+if {$level eq "nrm_top"} {
+  set exclude [list -exclude bottom:[expr {$middle - 1 - $clock_window}]-[expr {$middle + 1 + $clock_window}]]
+}
+place_pins {*}$pin_layers -min_distance 1 -min_distance_in_tracks {*}$exclude

@@ -440,6 +440,9 @@ The count stayed at 82 from the 5th iteration on, and the run was still going wh
 written; the detailed-route stage stops on any violation, so ECO, GDS, views and sign-off of the
 top did not run. ``flow/top_abstracts.tcl`` now sizes the windows from the spacing table's value
 next to a wide shape (0.096 um each side); it runs in the tree stage, so the next build of the
-top starts there. Not yet changed: free tracks beside the clock ports, or the port segment of the
-clock nets without the wider rule, which takes the top back to its floorplan or tree stage.
+top starts there. ``flow/pins.tcl`` now keeps the top's other south pins out of 2 um on each side
+of the clock pins, as in the partitions; on a scratch run of the top's floorplan stage the nearest
+pins lie at x 143.71 and 150.72 um against clock pins at 146.68 and 148.66 um, and the floorplan
+report is unchanged. Neither change has been through routing; the next build of the top starts
+again from its floorplan.
 

@@ -19,8 +19,8 @@ without clock behind clock-gate clones that the tree builder had left unclocked;
 now connects such clones, and the tree stage and the global route stop on an open clock pin. The top's
 detailed routing went from 18,582 violations to 82 by its 5th iteration and stayed there: 70 M5
 spacing violations at the partitions' pin windows on the central channel, whose width the tree
-stage now takes from the M5 spacing next to a wide shape, and 12 on M7 beside the clock ports. The
-top has no routed database, ECO, GDS or sign-off run yet.
+stage now takes from the M5 spacing next to a wide shape, and 12 on M7 beside the clock ports, which
+the floorplan now keeps 2 um from other pins. The top has no routed database, ECO, GDS or sign-off run yet.
 A flat clock report with the partitions extracted misses the skew limit (106.7 ps against 100);
 the top's padding target is now 20 ps lower, which read 91.8 ps in a trial tree stage. Flat timing on the tree stage misses hold (runs/flat_timing.rst; estimates). RTL freeze was
 declared at commit `0413362` (see below).
@@ -95,8 +95,8 @@ reason from a report, a review or a failing test, and coverage runs in CI from t
 
 Misses stand in signoff/pending with their figures. The main ones are the top level's size (the
 merge's receive and item buffers), the routed partitions' utilization, the flat skew and hold
-figures above, and everything after global routing at the top: detailed routing (82 violations left; the
-clock ports' neighbours on M7 are not yet changed), ECO, GDS, full
+figures above, and everything after global routing at the top: detailed routing (82 violations left; the pin
+windows and the clock ports' neighbours are changed but not yet routed), ECO, GDS, full
 sign-off in both modes, flat timing on the routed top, the clock report on the routed top, top IR
 drop and scan shift on the routed top. `make signoff` has not yet run from a clean build to its
 end. The partitions' builds predate hash-only changes to the global-route stage (its
