@@ -16,6 +16,7 @@ CHANNEL_WIDTH :=
 SOUTH_STRIP_HEIGHT :=
 CORE_ASPECT :=
 PIN_EDGE :=
+ROUTE_THREADS :=
 include flow/levels/$(LEVEL).mk
 
 OUT := $(BUILD)/$(LEVEL)

@@ -38,6 +38,12 @@ $(OUT)/6_1_cts.odb: $(OUT)/cts.hash
 	$(OPENROAD) -log $(OUT)/logs/6_1_cts.log flow/cts.tcl
 endif
 
+# Detailed routing and the ECO stage have run only at each level's build thread count,
+# so they always run at it (ROUTE_THREADS in flow/levels), whatever THREADS the make was given. The
+# stages before it gave byte-identical databases at other counts on the lane (global placement at
+# 4 and 7 threads, the tree stage at 4 and 7, global route at 2 and 4).
+ROUTE_OPENROAD := openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
+
 # Global route
 $(OUT)/global_route.hash: $(OUT)/6_1_cts.odb FORCE
 	@$(STAMP) $@ $< flow/setup.tcl flow/stage_figures.tcl flow/clock_pins.tcl flow/global_route.tcl $(CONSTRAINTS) \
@@ -55,7 +61,7 @@ $(OUT)/detail_route.hash: $(OUT)/6_2_global_route.odb FORCE
 	  --setting ROUTE_HOLD_LIMIT=$(ROUTE_HOLD_LIMIT)
 
 $(OUT)/6_3_detail_route.odb: $(OUT)/detail_route.hash
-	$(OPENROAD) -log $(OUT)/logs/6_3_detail_route.log flow/detail_route.tcl
+	$(ROUTE_OPENROAD) -log $(OUT)/logs/6_3_detail_route.log flow/detail_route.tcl
 
 # ECO on the routed database: the clock pins' width and the last hold misses on extracted parasitics
 $(OUT)/eco.hash: $(OUT)/6_3_detail_route.odb FORCE
@@ -67,9 +73,9 @@ $(OUT)/eco.hash: $(OUT)/6_3_detail_route.odb FORCE
 # (DRT-1231); it then runs again in a fresh session with that register's signal nets freed too.
 $(OUT)/6_4_eco.odb: $(OUT)/eco.hash
 	rm -f $(OUT)/6_4_eco.blocked $(OUT)/6_4_eco.failed.odb
-	$(OPENROAD) -log $(OUT)/logs/6_4_eco.log flow/eco_repair.tcl
+	$(ROUTE_OPENROAD) -log $(OUT)/logs/6_4_eco.log flow/eco_repair.tcl
 	@attempt=1; while :; do \
-	  status=0; $(OPENROAD) -log $(OUT)/logs/6_4_eco_route$$attempt.log flow/route_eco.tcl || status=$$?; \
+	  status=0; $(ROUTE_OPENROAD) -log $(OUT)/logs/6_4_eco_route$$attempt.log flow/route_eco.tcl || status=$$?; \
 	  if [ $$status -ne 3 ]; then exit $$status; fi; \
 	  if [ $$attempt -ge 4 ]; then echo "ECO route stopped on DRT-1231 in $$attempt sessions"; exit 1; fi; \
 	  attempt=$$((attempt + 1)); \

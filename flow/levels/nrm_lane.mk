@@ -7,3 +7,6 @@ PIN_EDGE := bottom
 
 # Placement
 PLACE_DENSITY := 0.62
+
+# Detailed routing and the ECO stage run at this thread count (mk/backend.mk)
+ROUTE_THREADS := 4
