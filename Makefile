@@ -16,7 +16,6 @@ CHANNEL_WIDTH :=
 SOUTH_STRIP_HEIGHT :=
 CORE_ASPECT :=
 PIN_EDGE :=
-ROUTE_THREADS :=
 include flow/levels/$(LEVEL).mk
 
 OUT := $(BUILD)/$(LEVEL)

@@ -39,9 +39,11 @@ $(OUT)/6_1_cts.odb: $(OUT)/cts.hash
 endif
 
 # Detailed routing and the ECO stage have run only at each level's build thread count,
-# so they always run at it (ROUTE_THREADS in flow/levels), whatever THREADS the make was given. The
-# stages before it gave byte-identical databases at other counts on the lane (global placement at
-# 4 and 7 threads, the tree stage at 4 and 7, global route at 2 and 4).
+# so they always run at it, whatever THREADS the make was given: 4 for the lane, 8 for the search
+# partition, 12 for the top. The stages before it gave byte-identical databases at other counts on
+# the lane (global placement at 4 and 7 threads, the tree stage at 4 and 7, global route at 2 and
+# 4). The count is set here rather than in flow/levels, whose files every stage's input hash reads.
+ROUTE_THREADS ?= $(if $(filter nrm_lane,$(LEVEL)),4,$(if $(filter nrm_search,$(LEVEL)),8,12))
 ROUTE_OPENROAD := openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
 
 # Global route

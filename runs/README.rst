@@ -438,6 +438,16 @@ reports' own lines, the cause and the fix.
      - 0
      - 82 (70 M5 at the pin windows, 12 M7 at the clock ports)
      - 
+   * - Partition rebuild check, second worktree (rebuild_check.rst)
+     - ``ea1936e``
+     - nrm_lane, nrm_search
+     - global route rerun: byte-identical databases; later stages not rerun
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
 
 Records
 -------
@@ -460,6 +470,8 @@ Records
   routing abstracts and the tree builder's rules, the M8 straps' zero-capacity rows, the clock gate
   clones without clock, the bench's assertions before reset, and the converged global route.
 - flat_timing.rst: flat timing of the assembled design on the top's tree stage (estimates).
+- rebuild_check.rst: the partitions' global route rerun from the committed scripts, and the
+  stages' thread counts.
 - signoff.csv: the figures of the last recorded sign-off run of each level, written by
   ``signoff run ... --record``.
 - pictures/: layout pictures of each level.

@@ -11,6 +11,3 @@ PARTITIONS := nrm_lane nrm_search
 
 # Placement
 PLACE_DENSITY := 0.45
-
-# Detailed routing and the ECO stage run at this thread count (mk/backend.mk)
-ROUTE_THREADS := 12
