@@ -89,3 +89,46 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained by the flow after synthesis"
+
+# The ingress takes every beat as a full word; the header gives the section sizes (Interface,
+# port table).
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tkeep", "s_axis_tlast"]
+reason = "the ingress takes every beat as a full 32-byte word and the header gives the section sizes, so tkeep and tlast are not read"
+
+# Resets, and the control's counter and mode transfers between the ring and the core
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_sync.meta"]
+reason = "core reset input, asynchronous, into its two-flop reset synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_rst_sync.meta"]
+reason = "ring reset input, asynchronous, into its two-flop reset synchronizer on ring_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_counter.cnt_ack", "u_control.u_node.cnt_req", "u_control.u_mode.mode_ack", "u_control.u_node.mode_req", "core_in_reset"]
+reason = "request and acknowledge of the counter and mode handshakes, and the core's reset state, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_counter.cnt_data"]
+to = ["u_control.u_node.out_data"]
+reason = "counter snapshot, written before cnt_ack rises and held until cnt_req falls; the ring node takes it only after its synchronized cnt_ack"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_node.cnt_sel"]
+to = ["u_control.u_counter.cnt_data"]
+reason = "counter select, set with cnt_req and held until the acknowledge returns; the port reads it only after its synchronized cnt_req"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_node.mode_shadow"]
+to = ["u_control.u_mode.mode"]
+reason = "mode shadow copy, written before mode_req rises and held until the acknowledge returns; the core copies it only on its synchronized mode_req"
