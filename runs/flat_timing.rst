@@ -46,3 +46,31 @@ misses in the flat run alone, where the lane's clock-to-output comes from its ne
 rather than its timing view. Neither has been traced further. These are the figures of a tree
 stage; the routed top's flat timing (``make flat-timing``, from its final netlist and SPEF) has
 not run.
+
+Tree stage of the commit ``ea1936e`` build
+------------------------------------------
+
+``make flat-timing-estimated THREADS=4 FLAT_TOP_ODB=build/nrm_top/6_1_cts.odb`` on the rebuilt
+top (lower padding target, estimates as above):
+
+::
+
+  PASS  flat func at SS, top parasitics estimated: 0 nets without parasitics
+  FAIL  flat func at SS, top parasitics estimated: setup WNS -14.3 ps, TNS -111.6 ps
+  PASS  flat func at SS, top parasitics estimated: hold WNS 3.1 ps, TNS 0.0 ps
+  PASS  flat func at FF, top parasitics estimated: 0 nets without parasitics
+  PASS  flat func at FF, top parasitics estimated: setup WNS 244.0 ps, TNS 0.0 ps
+  FAIL  flat func at FF, top parasitics estimated: hold WNS -3.3 ps, TNS -7.0 ps
+  PASS  flat shift at SS, top parasitics estimated: 0 nets without parasitics
+  PASS  flat shift at SS, top parasitics estimated: setup WNS 4241.8 ps, TNS 0.0 ps
+  PASS  flat shift at SS, top parasitics estimated: hold WNS 7.8 ps, TNS 0.0 ps
+  PASS  flat shift at FF, top parasitics estimated: 0 nets without parasitics
+  PASS  flat shift at FF, top parasitics estimated: setup WNS 4541.0 ps, TNS 0.0 ps
+  FAIL  flat shift at FF, top parasitics estimated: hold WNS -3.3 ps, TNS -7.0 ps
+
+The four hold misses at FF, in both modes, are lane 3's ``word_data[225]``, ``[207]``, ``[218]``
+and ``[110]`` into the merge's receive rows (-3.29, -2.79, -0.53 and -0.40 ps): the capture
+registers' clock net has a 96 ps slew in the placement estimate. The port misses of the earlier
+tree stage are gone. The setup miss at SS is the tree stage's own ("Top: clock gates, padding and
+the first global route", section "Rebuild from the floorplan"); the global route closed it in the
+flow.

@@ -446,3 +446,91 @@ pins lie at x 143.71 and 150.72 um against clock pins at 146.68 and 148.66 um, a
 report is unchanged. Neither change has been through routing; the next build of the top starts
 again from its floorplan.
 
+
+Rebuild from the floorplan (commit ``ea1936e`` flow)
+-----------------------------------------------------
+
+``make LEVEL=nrm_top THREADS=8 global_route``, with the clock-port gap, the wider pin windows
+and the padding target 20 ps under the planned partition latency (no pad past 550 ps). The
+partitions' floorplan stage reran for the top's pin change and wrote the same databases. Stage
+reports (``build/nrm_top/reports``, ``6_1_cts.log``):
+
+::
+
+  6_1_cts           setup at SS: WNS -14.3 ps, TNS -111.6 ps
+                    hold at FF: WNS 3.0 ps, TNS 0.0 ps
+                    H-tree: 16 buffers, tap spread 3.6 ps
+                    top branch padding: 276 x BUFx4
+                    clock latency at SS: mean 509.1 ps
+                    hold buffers 7.83% of cell area (10,388 inserted)
+                    cells 63466: LVT 33.8%, RVT 62.2%, SLVT 4.0%
+  6_2_global_route  setup at SS: WNS 10.7 ps, TNS 0.0 ps
+                    hold at FF: WNS 0.3 ps, TNS 0.0 ps
+                    overflow: 0 (on the first pass and after each repair)
+                    hold buffers 9.07% of cell area
+                    cells 65317: LVT 32.7%, RVT 63.2%, SLVT 4.1%
+                    total wirelength 1,044,867 um
+
+The tree stage's setup miss runs from the merge's receive rows (``read_pointer``) across the die
+to ``u_merge.window_data``, through placement buffers on wires with 150 ps slews; the global
+route's setup repair closed it (-47.9 ps at its start on the routed estimate, +10.7 ps with the
+margin at its end).
+
+``make clock-report LEVEL=nrm_top THREADS=3`` on this tree stage (partitions' routed clock wires
+extracted, the top's estimated):
+
+::
+
+  PASS  tap spread at SS: 4.2 ps (limit 20)
+  PASS  insertion delay at SS: 539.5 ps (limit 595)
+  PASS  skew across registers at SS: 81.6 ps (limit 100)
+
+  nrm_top     12374 registers from 469.6 to 539.5 ps
+  u_lane0      5854 registers from 472.6 to 527.5 ps   (lanes 1 to 3 within 0.5 ps of it)
+  u_search     4344 registers from 457.9 to 499.3 ps
+
+Against the commit ``2714928`` tree stage (skew 106.7 ps, the top's registers up to 565.2 ps),
+the lower padding target took the top's latest register 25.7 ps earlier.
+
+``make flat-timing-estimated THREADS=4 FLAT_TOP_ODB=build/nrm_top/6_1_cts.odb`` on the same tree
+stage (estimates): hold met at SS in both modes (func +3.1 ps, shift +7.8 ps) and missed at FF
+(-3.3 ps in both modes, 4 endpoints, TNS -7.0 ps), all lane 3 ``word_data`` into the merge's
+receive rows, whose capture clock net (``clkbuf_7_79__f_htree_top_channel_net_regs``, 9 loads)
+has a 96 ps slew in the placement estimate. Setup at SS read -14.3 ps, as in the flow's own
+report of that stage. The commit ``2714928`` tree stage had missed hold by -18.3 ps (func SS) and
+-9.4 ps (func FF).
+
+Sign-off checks ahead of the routed top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Scratch configurations that name this global route's database in place of the final one
+(``signoff run ... --only``, 3 jobs):
+
+::
+
+  FAIL  size         fail cells: 42330 cells (at most 36000), buffers and ties aside; 24000 planned
+  FAIL  structure    fail unread_input: 33 unread inputs not listed under [[allow]] what = "unread_input":
+                     s_axis_tkeep[0], s_axis_tkeep[10], s_axis_tkeep[11], s_axis_tkeep[12], s_axis_tkeep[13] and 28 more
+  FAIL  crossings    fail unlisted/func: 106 crossings with no [[crossing]] entry
+  PASS  rtl          6 of 6 items passed
+  PASS  placement    4 of 4 items passed
+  PASS  equiv        6 of 6 items passed
+  FAIL  grid         fail pins: 45936 supply pins are on no net of their kind
+  FAIL  macros       fail lef/nrm_lane: 2 differences from the LEF that the layout was made with: pin clk, pin ring_clk
+                     fail lef/nrm_search: 2 differences from the LEF that the layout was made with: pin clk, pin ring_clk
+
+- ``size`` is the known excess (pending row ``nrm_top:size``).
+- ``structure`` and ``crossings``: the top's configuration had no ``[[allow]]`` or
+  ``[[crossing]]`` entries. The ingress ignores ``s_axis_tkeep`` and ``s_axis_tlast`` (Interface,
+  port table), and the crossings are the two reset synchronizers and the control's counter and
+  mode transfers, as in the partitions. With those entries both pass on the same database
+  (structure 7 of 7, crossings 8 of 8).
+- ``grid``: the cells that the tree stage and the global route add get their supply pins at the
+  finish stage's ``global_connect``, which runs after this database.
+- ``macros``: the top is placed and routed against the partitions' placed-stage abstracts, and the
+  partitions' ECO stage widens their clock pins from 0.048 um to 0.072 um (same centre), so the
+  final abstracts differ there. Swapping the instances to masters read from the final abstracts in
+  the routed database did not change the verdict. The floorplan, the routing abstracts and the GDS
+  now read the final abstracts; a scratch floorplan of the top with them gave the same pin
+  placement and floorplan report, and ``macros`` passed its ``lef`` items there. This build of the
+  top predates the change, so its sign-off still fails these two items.
