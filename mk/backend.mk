@@ -62,8 +62,30 @@ $(OUT)/detail_route.hash: $(OUT)/6_2_global_route.odb FORCE
 	  --setting ROUTING_LAYERS=$(ROUTING_LAYERS) --setting CLOCK_LAYERS=$(CLOCK_LAYERS) --setting ROUTE_SETUP_LIMIT=$(ROUTE_SETUP_LIMIT) \
 	  --setting ROUTE_HOLD_LIMIT=$(ROUTE_HOLD_LIMIT)
 
+# At the top, a route that ends with violations is written as 6_3_detail_route.failed.odb, and the
+# repair stage (flow/route_repair.tcl) then works on it. A failed database newer than the stage's
+# input hash was routed from the same inputs, so it is repaired without routing again. The
+# partitions' routes end clean, and their clock ports carry no wider rule.
+ifeq ($(LEVEL),nrm_top)
+$(OUT)/route_repair.hash: FORCE
+	@$(STAMP) $@ flow/setup.tcl flow/stage_figures.tcl flow/route_repair.tcl $(CONSTRAINTS) \
+	  --setting ROUTING_LAYERS=$(ROUTING_LAYERS) --setting CLOCK_LAYERS=$(CLOCK_LAYERS)
+
+$(OUT)/6_3_detail_route.odb: $(OUT)/detail_route.hash $(OUT)/route_repair.hash
+	@if [ -f $(OUT)/6_3_detail_route.failed.odb ] && [ $(OUT)/6_3_detail_route.failed.odb -nt $(OUT)/detail_route.hash ]; then \
+	  echo "detailed route: 6_3_detail_route.failed.odb is newer than its input hash; repairing it"; \
+	else \
+	  rm -f $(OUT)/6_3_detail_route.failed.odb; \
+	  echo "$(ROUTE_OPENROAD) -log $(OUT)/logs/6_3_detail_route.log flow/detail_route.tcl"; \
+	  $(ROUTE_OPENROAD) -log $(OUT)/logs/6_3_detail_route.log flow/detail_route.tcl || [ -f $(OUT)/6_3_detail_route.failed.odb ]; \
+	fi
+	if [ -f $(OUT)/6_3_detail_route.failed.odb ]; then \
+	  $(ROUTE_OPENROAD) -log $(OUT)/logs/6_3_repair.log flow/route_repair.tcl; \
+	fi
+else
 $(OUT)/6_3_detail_route.odb: $(OUT)/detail_route.hash
 	$(ROUTE_OPENROAD) -log $(OUT)/logs/6_3_detail_route.log flow/detail_route.tcl
+endif
 
 # ECO on the routed database: the clock pins' width and the last hold misses on extracted parasitics
 $(OUT)/eco.hash: $(OUT)/6_3_detail_route.odb FORCE
