@@ -58,7 +58,12 @@ $(OUT)/1_synth.v: $(OUT)/synth.hash
 # Floorplan, with the partitions' views at the top
 FLOORPLAN_SCRIPTS := flow/setup.tcl flow/check_shift.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/check_macros.tcl flow/pins.tcl \
   $(if $(PARTITIONS),flow/top_outline.tcl flow/top_partitions.tcl)
-PARTITION_VIEWS := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p).lef $(BUILD)/$(p)/$(p).slow.lib $(BUILD)/$(p)/$(p).fast.lib)
+# The top is placed against the partitions' placed-stage timing views and their final abstracts:
+# the partitions' ECO stage widens their clock pins, and the top's layout must be made with the
+# abstracts that it hands off. The final abstracts come from each partition's own make (as its
+# final timing views do for the top's tree stage), since a make started from the top's would pass
+# the top's routing settings down to it.
+PARTITION_VIEWS := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/final/$(p).lef $(BUILD)/$(p)/$(p).slow.lib $(BUILD)/$(p)/$(p).fast.lib)
 
 .PHONY: partition-views
 partition-views:

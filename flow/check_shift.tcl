@@ -8,7 +8,7 @@ foreach vt {R L SL} {
 read_lef $platform/lef/fakeram_256x64.lef
 read_lef $platform/lef/fakeram_256x128.lef
 foreach partition $::env(PARTITIONS) {
-  read_lef $::env(BUILD)/$partition/$partition.lef
+  read_lef $::env(BUILD)/$partition/final/$partition.lef
 }
 source flow/setup.tcl
 read_verilog $out/1_synth.v

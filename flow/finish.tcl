@@ -53,7 +53,7 @@ foreach vt {R L SL} {
 }
 lappend lefs $platform/lef/fakeram_256x64.lef $platform/lef/fakeram_256x128.lef
 foreach partition $::env(PARTITIONS) {
-  lappend lefs [file normalize $::env(BUILD)/$partition/$partition.lef]
+  lappend lefs [file normalize $::env(BUILD)/$partition/final/$partition.lef]
 }
 exec python3 $::env(FLOW_HOME)/util/generate_klayout_tech.py --template $platform/KLayout/asap7.lyt \
   --output $out/klayout.lyt --reference-dir $out --lef-files {*}$lefs

@@ -31,7 +31,7 @@ proc top_routing_abstracts {} {
   puts $output "# Written by flow/top_abstracts.tcl from the partitions' abstracts, without M5 obstructions"
   set first 1
   foreach name {nrm_lane nrm_search} {
-    set input [open $::env(BUILD)/$name/$name.lef]
+    set input [open $::env(BUILD)/$name/final/$name.lef]
     set lines [split [read $input] "\n"]
     close $input
     set macro [lsearch -regexp $lines "^MACRO $name\\s*\$"]

@@ -117,7 +117,7 @@ $(OUT)/eco.hash $(OUT)/6_4_eco.odb: private HOLD_MARGIN := $(ECO_HOLD_MARGIN)
 # Fill, final checks, database, netlist and GDS
 $(OUT)/finish.hash: $(OUT)/6_4_eco.odb FORCE
 	@$(STAMP) $@ $< flow/setup.tcl flow/stage_figures.tcl flow/finish.tcl $(CONSTRAINTS) \
-	  $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/6_final.gds)
+	  $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/6_final.gds $(BUILD)/$(p)/final/$(p).lef)
 
 $(OUT)/6_final.odb $(OUT)/6_final.def $(OUT)/6_final.v $(OUT)/6_final.gds &: $(OUT)/finish.hash
 	$(OPENROAD) -log $(OUT)/logs/6_final.log flow/finish.tcl
