@@ -448,6 +448,36 @@ reports' own lines, the cause and the fix.
      - 0
      - 
      - 
+   * - Top rebuild from the floorplan, global route (top_route.rst)
+     - ``ea1936e``
+     - nrm_top
+     - global route; flat clock report on its tree stage: tap spread 4.2 ps, insertion 539.5 ps, skew 81.6 ps
+     - +10.7
+     - 0.0
+     - +0.3
+     - 0
+     - 
+     - 9,814.0
+   * - Top rebuild, detailed route at 12 threads (top_route.rst)
+     - ``fa0c9d1``
+     - nrm_top
+     - detailed route, 4 violations (M7 Rect Only on ``clk`` at its port) from the 6th iteration on; stopped
+     - 
+     - 
+     - 
+     - 
+     - 4
+     - 
+   * - Top route repair stage (top_route.rst)
+     - ``92c6a58``
+     - nrm_top
+     - detailed route, clean after the repair; extracted; flat clock report: tap spread 11.3 ps, insertion 605.5 ps, skew 173.1 ps (both missed)
+     - -81.5
+     - -13,905.9
+     - -48.8
+     - 
+     - 0
+     - 9,814.0
 
 Records
 -------

@@ -534,3 +534,62 @@ Scratch configurations that name this global route's database in place of the fi
   now read the final abstracts; a scratch floorplan of the top with them gave the same pin
   placement and floorplan report, and ``macros`` passed its ``lef`` items there. This build of the
   top predates the change, so its sign-off still fails these two items.
+
+Detailed route and route repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make LEVEL=nrm_top THREADS=12 final_views`` on this global route, the router at 12 threads
+(``ROUTE_THREADS``; 1 h 7 min, peak 25.5 GB). Violations after each iteration:
+
+::
+
+  0th  18,477      3rd     34
+  1st   2,678      4th      5      5th      5
+  2nd   1,724      6th and every later iteration: 4
+
+The 70 M5 spacing violations at the pin windows and the 12 M7 violations beside the clock ports
+of the earlier build are gone. The 4 left (``6_3_route_drc.rpt``) are ``Rect Only`` on M7, all on
+``clk`` at its port (x 146.672 to 146.736 um, y 0.292 to 0.356 um): the net carries the H-tree's
+rule, twice the M7 width (0.064 um), and the port pin is 0.048 um wide, so the wire's end laps
+0.008 um over each side of the pin and their union is not a rectangle. The stage stopped and
+wrote ``6_3_detail_route.failed.odb``.
+
+The new repair stage (``flow/route_repair.tcl``) works on that database: each clock port whose
+net has a wider rule grows to the rule's width about its centre, and the net is routed again.
+It widened ``clk`` from 0.048 to 0.064 um and routed ``clk`` again (31 min at 12 threads): 6
+violations after the 0th iteration (5 ``Rect Only`` and 1 ``NS Metal``, all on M6), 0 after the
+1st. The stage then wrote ``6_3_detail_route.odb``.
+
+Timing on the extracted parasitics of that database (stage report):
+
+::
+
+  setup at SS: WNS -81.5 ps, TNS -13905.9 ps
+  hold at FF: WNS -48.8 ps, TNS -12392.6 ps
+  router violations: 0
+  clock latency at SS: mean 496.6 ps
+
+At global route the same netlist read setup +10.7 ps and hold +0.3 ps. Both worst paths lie in
+the merge, between registers on different branches of the top's own tree: the worst hold path
+launches from ``u_merge.u_items.g_row[2].stored[153]`` with a clock arrival of 238.5 ps at FF and
+captures at ``g_row[3].stored[175]`` at 360.2 ps. ``make clock-report`` on this database
+(``CLOCK_DIR=build/nrm_top/clock_dr``, the top's clock wires now extracted):
+
+::
+
+  PASS  tap spread at SS: 11.3 ps (limit 20)
+  FAIL  insertion delay at SS: 605.5 ps (limit 595)
+  FAIL  skew across registers at SS: 173.1 ps (limit 100)
+
+  nrm_top     12374 registers from 432.4 to 605.5 ps, 1% at 459.3, 99% at 586.8
+  u_lane0      5854 registers from 490.5 to 545.4 ps
+  u_search     4344 registers from 474.8 to 516.2 ps
+
+On the tree stage's estimate the top's registers ran from 469.6 to 539.5 ps. The partitions'
+ranges moved by the taps' shift alone (tap spread 4.2 to 11.3 ps); the top's own tree below the
+H-tree spread from 70 to 173 ps once routed. That tree routes on M6 and M7 only, since the
+router takes one layer range for every clock net and the H-tree needs those layers, so each
+register's clock climbs a via stack from M1 to M6 among the buses that cross the top on the same
+layers. That cause is not yet shown: the clock nets' routed lengths and via counts against their
+global-route estimates have not been read. The ECO stage's hold repair, which may not worsen
+setup, then worked from 3,876 endpoints with hold misses.

@@ -11,19 +11,19 @@ one x32 LPDDR5X-8533 channel. The block is a top level (`nrm_top`) with four lan
 The design is **not signed off**. Both partitions give SIGNOFF PASS in full runs on their
 rebuilds with the commit `cfc8582` flow: the lane with setup +13.2 ps and hold +8.7 ps
 (runs/lane_signoff.rst), the search partition with setup +9.5 ps and hold +4.85 ps
-(runs/search_signoff.rst); figures in runs/signoff.csv. The top's global routing now converges
-with no overflow, over routing abstracts without the partitions' M5 obstruction and with the
-power grid's M5 to M8 stacks cut to two rows (runs/top_route.rst): setup +6.6 ps and hold +0.6 ps
-at that stage. On the way, sign-off's equivalence check on the top's tree stage found 27 registers
-without clock behind clock-gate clones that the tree builder had left unclocked; the tree stage
-now connects such clones, and the tree stage and the global route stop on an open clock pin. The top's
-detailed routing went from 18,582 violations to 82 by its 5th iteration and stayed there: 70 M5
-spacing violations at the partitions' pin windows on the central channel, whose width the tree
-stage now takes from the M5 spacing next to a wide shape, and 12 on M7 beside the clock ports, which
-the floorplan now keeps 2 um from other pins. The top has no routed database, ECO, GDS or sign-off run yet.
-A flat clock report with the partitions extracted misses the skew limit (106.7 ps against 100);
-the top's padding target is now 20 ps lower, which read 91.8 ps in a trial tree stage. Flat timing on the tree stage misses hold (runs/flat_timing.rst; estimates). RTL freeze was
-declared at commit `0413362` (see below).
+(runs/search_signoff.rst); figures in runs/signoff.csv. Their global route, rerun from the
+committed scripts, gives byte-identical databases (runs/rebuild_check.rst). The top, rebuilt
+from its floorplan, now routes in detail with no violation: its router left 4 M7 violations on
+`clk` at its port, and the new route repair stage widened that pin to the H-tree rule's width and
+routed the net again (runs/top_route.rst). On extracted parasitics, however, the routed top
+misses setup by 81.5 ps and hold by 48.8 ps. Its own clock tree below the H-tree, on M6 and M7,
+spreads its registers from 432.4 to 605.5 ps once routed, against 469.6 to 539.5 ps in the tree
+stage's estimate: flat skew 173.1 ps and insertion 605.5 ps, both missed. The top's ECO stage was
+routing when this was written, so it has no GDS, views or full sign-off run yet. Early sign-off
+checks on the top's global route found its configuration without crossing and unread-input
+entries (now added; both pass) and its layout made with the partitions' placed-stage abstracts,
+whose clock pins the partitions' ECO widens (the flow now reads the final abstracts; not yet
+built). RTL freeze was declared at commit `0413362` (see below).
 
 ## Targets and results
 
@@ -43,12 +43,14 @@ declared at commit `0413362` (see below).
 | Channels between partitions | at most 10 um | 9.91 to 9.96 um | `make check-metrics` on the placed top |
 | Cells, all levels | about 110,000 | about 165,000 (missed) | runs/trial_synthesis.rst |
 | Utilization of the partitions | 56% | floorplan 55.3% lane, 55.3% search; routed lane 62.5%, routed search 58.2% (missed) | runs/search_floorplan.rst, runs/lane_signoff.rst |
-| Tap arrival spread at SS | at most 20 ps | 4.3 ps, flat, top's tree stage (top's clock wires estimated, partitions extracted; estimate) | runs/top_route.rst, `make clock-report`, commit `e36ed29` |
-| Insertion delay, skew | at most 595 ps, 100 ps | 565.2 ps; skew 106.7 ps (missed), same run (estimate; the routed top is not built) | runs/top_route.rst, `make clock-report` |
-| Hold buffers | under 10% of cell area | 9.71% (lane, routed), 2.43% (search, routed), 8.89% (top, global route) | stage reports of the rebuilds, runs/lane_signoff.rst, runs/search_signoff.rst |
+| Tap arrival spread at SS | at most 20 ps | 11.3 ps, flat, routed top before its ECO (top and partitions extracted); 4.2 ps on its tree stage (estimate) | runs/top_route.rst, `make clock-report` |
+| Insertion delay, skew | at most 595 ps, 100 ps | 605.5 ps and 173.1 ps (both missed), same run; 539.5 ps and 81.6 ps on the tree stage (estimate) | runs/top_route.rst, `make clock-report` |
+| Hold buffers | under 10% of cell area | 9.71% (lane, routed), 2.43% (search, routed), 9.07% (top, global route of the rebuild) | stage reports of the rebuilds, runs/lane_signoff.rst, runs/search_signoff.rst, runs/top_route.rst |
 | SLVT share | at most 35% of cells | 0.8% (lane, routed) | runs/lane_signoff.rst |
-| Flat timing, SS and FF, both modes | met | setup met; hold missed, -18.7 ps worst (top's tree stage, estimates) | runs/flat_timing.rst, `make flat-timing-estimated` |
-| Static IR drop, top | at most 1.4% | not measured yet (sign-off's IR check needs the routed top) | |
+| Flat timing, SS and FF, both modes | met | hold at FF -3.3 ps (lane 3 into the merge), setup at SS -14.3 ps (the tree stage's own), on the rebuilt top's tree stage (estimates); the routed top misses setup and hold in the flow's own timing | runs/flat_timing.rst, `make flat-timing-estimated` |
+| Detailed route, top | no violation | 0 after the route repair stage (4 M7 Rect Only on `clk` at its port before it) | runs/top_route.rst |
+| Setup and hold at SS and FF, `nrm_top` routed | met | setup -81.5 ps, hold -48.8 ps on extracted parasitics before the ECO stage (missed) | runs/top_route.rst |
+| Static IR drop, top | at most 1.4% | not measured yet (sign-off's IR check needs the routed top's final database) | |
 
 Figures resting on the SRAMs' timing or power are estimates, because the SRAMs have a typical view
 only and carry a 10% derate.
@@ -94,11 +96,9 @@ reason from a report, a review or a failing test, and coverage runs in CI from t
 ## Open items
 
 Misses stand in signoff/pending with their figures. The main ones are the top level's size (the
-merge's receive and item buffers), the routed partitions' utilization, the flat skew and hold
-figures above, and everything after global routing at the top: detailed routing (82 violations left; the pin
-windows and the clock ports' neighbours are changed but not yet routed), ECO, GDS, full
-sign-off in both modes, flat timing on the routed top, the clock report on the routed top, top IR
-drop and scan shift on the routed top. `make signoff` has not yet run from a clean build to its
-end. The partitions' builds predate hash-only changes to the global-route stage (its
-layer-adjustment setting and the clock-pin check), so `make` on a partition reruns it from global
-routing.
+merge's receive and item buffers), the routed partitions' utilization, and the routed top's
+timing: its own clock tree spreads once routed (skew 173.1 ps), and setup and hold miss. The top
+still needs its ECO stage, GDS, views and a full sign-off run in both modes, then flat timing,
+the clock report, IR drop and scan shift on its final database, and a build against the
+partitions' final abstracts. The next build of the top starts from its floorplan, since the
+floorplan now reads those abstracts. `make signoff` has not yet run from a clean build to its end.
