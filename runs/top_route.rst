@@ -593,3 +593,26 @@ register's clock climbs a via stack from M1 to M6 among the buses that cross the
 layers. That cause is not yet shown: the clock nets' routed lengths and via counts against their
 global-route estimates have not been read. The ECO stage's hold repair, which may not worsen
 setup, then worked from 3,876 endpoints with hold misses.
+
+Scratch sign-off on the routed top before its ECO stage (``signoff run`` with the detailed route's
+database in place of the final one, ``--only routing,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions``,
+3 jobs; the lines below had come in when this was written, the rest of the run had not):
+
+::
+
+  FAIL  electrical   7 of 13 items passed
+        fail slew/func/SS: 245 pins over; worst _59892_/Y 0.4828 ns (at most 0.32)
+        fail slew/func/FF: 2 pins over; worst _60007_/A 0.3723 ns (at most 0.32)
+  PASS  parasitics   3 of 3 items passed
+  FAIL  slack        23 of 30 items passed
+        fail setup/func/SS: -0.081528 ns; 598 of 39881 endpoints miss
+        fail hold/func/SS: -0.066133 ns; 251 of 27148 endpoints miss
+        fail hold/func/FF: -0.048802 ns; 644 of 27148 endpoints miss
+  PASS  corners      11 of 11 items passed
+  FAIL  routing      5 of 6 items passed
+        fail rules/Metal_Spacing/M6: 1: clk and htree_root_net at 146.486 6.736 um
+
+Sign-off's slack agrees with the stage report (setup -81.5 ps, hold at FF -48.8 ps), and shift
+mode reads the same as functional mode. The one spacing violation lies between the rerouted
+``clk`` net and the H-tree's root net beside the root buffer, which the router's own check did
+not count; the route repair stage does not yet look for it.
