@@ -1,7 +1,6 @@
 source flow/setup.tcl
 source flow/stage_figures.tcl
-# The ECO stage's database, or at the top its patch's (mk/backend.mk)
-read_db $out/$::env(FINISH_FROM).odb
+read_db $out/6_4_eco.odb
 set ::clock_tree_built 1
 read_constraints constraints/$level.func.sdc
 source $platform/setRC.tcl

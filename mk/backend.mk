@@ -47,7 +47,7 @@ ROUTE_THREADS ?= $(if $(filter nrm_lane,$(LEVEL)),4,$(if $(filter nrm_search,$(L
 ROUTE_OPENROAD := openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
 # flow/setup.tcl sets the session's thread count from THREADS, so these stages get it too,
 # whatever THREADS the make was given.
-$(OUT)/6_3_detail_route.odb $(OUT)/6_4_eco.odb $(OUT)/6_5_patch.odb: private override export THREADS = $(ROUTE_THREADS)
+$(OUT)/6_3_detail_route.odb $(OUT)/6_4_eco.odb: private override export THREADS = $(ROUTE_THREADS)
 
 # Global route
 $(OUT)/global_route.hash: $(OUT)/6_1_cts.odb FORCE
@@ -119,34 +119,8 @@ $(OUT)/6_4_eco.odb: $(OUT)/eco.hash
 ECO_HOLD_MARGIN := $(if $(filter nrm_search,$(LEVEL)),5,10)
 $(OUT)/eco.hash $(OUT)/6_4_eco.odb: private HOLD_MARGIN := $(ECO_HOLD_MARGIN)
 
-# At the top, a patch after the ECO stage: data slews and hold on the extracted layout
-# (flow/eco_patch.tcl), then its route in sessions as in the ECO stage (flow/route_patch.tcl).
-ifeq ($(LEVEL),nrm_top)
-FINISH_FROM := 6_5_patch
-$(OUT)/patch.hash: $(OUT)/6_4_eco.odb FORCE
-	@$(STAMP) $@ $< flow/setup.tcl flow/stage_figures.tcl flow/eco_patch.tcl flow/route_patch.tcl \
-	  $(CONSTRAINTS) $(FINAL_PARTITION_VIEWS) \
-	  --setting HOLD_MARGIN=$(HOLD_MARGIN) --setting ROUTING_LAYERS=$(ROUTING_LAYERS) \
-	  --setting CLOCK_LAYERS=$(CLOCK_LAYERS)
-
-$(OUT)/6_5_patch.odb: $(OUT)/patch.hash
-	rm -f $(OUT)/6_5_patch.blocked $(OUT)/6_5_patch.failed.odb
-	$(ROUTE_OPENROAD) -log $(OUT)/logs/6_5_patch.log flow/eco_patch.tcl
-	@attempt=1; while :; do \
-	  status=0; $(ROUTE_OPENROAD) -log $(OUT)/logs/6_5_patch_route$$attempt.log flow/route_patch.tcl || status=$$?; \
-	  if [ $$status -ne 3 ]; then exit $$status; fi; \
-	  if [ $$attempt -ge 4 ]; then echo "patch route stopped on DRT-1231 in $$attempt sessions"; exit 1; fi; \
-	  attempt=$$((attempt + 1)); \
-	done
-
-$(OUT)/patch.hash $(OUT)/6_5_patch.odb: private HOLD_MARGIN := $(ECO_HOLD_MARGIN)
-else
-FINISH_FROM := 6_4_eco
-endif
-export FINISH_FROM
-
 # Fill, final checks, database, netlist and GDS
-$(OUT)/finish.hash: $(OUT)/$(FINISH_FROM).odb FORCE
+$(OUT)/finish.hash: $(OUT)/6_4_eco.odb FORCE
 	@$(STAMP) $@ $< flow/setup.tcl flow/stage_figures.tcl flow/finish.tcl $(CONSTRAINTS) \
 	  $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/6_final.gds $(BUILD)/$(p)/final/$(p).lef)
 

@@ -518,6 +518,26 @@ reports' own lines, the cause and the fix.
      - 
      - 
      - 
+   * - Full sign-off of the top, complete (top_route.rst)
+     - ``8e3f37f``
+     - nrm_top
+     - signoff run to its verdict, 79 minutes at -j 8: SIGNOFF FAIL; drc fails (M6.W.3 and M7.W.3 on the H-tree's double-width wires); size, IR, slack, clocks and electrical open; lvs and routing pass
+     - +0.6
+     - 
+     - -7.18 (SS)
+     - 
+     - 42 markers
+     - 10,027.9
+   * - Top patch stage trial on the ECO database (top_route.rst)
+     - ``f7fa938``
+     - nrm_top
+     - slew repair, hold repair, H-tree at three times the minimum width; route clean in one session; setup broken by the slew repair's buffers on detoured nets; not kept
+     - -285.1
+     - -31,380.4
+     - -3.2
+     - 
+     - 0
+     - 10,045.5
 
 Records
 -------
@@ -538,7 +558,9 @@ Records
 - top_route.rst: clock gates copied at the top, padding, the top's global-route overflow and its
   trials (the router's halved M6 over the partitions, the nets held at the central channel), the
   routing abstracts and the tree builder's rules, the M8 straps' zero-capacity rows, the clock gate
-  clones without clock, the bench's assertions before reset, and the converged global route.
+  clones without clock, the bench's assertions before reset, the converged global route, the
+  routed top's clock balance, its complete sign-off run and the reading of each miss, the IR
+  trials of the top's grid, and the patch stage that was tried and not kept.
 - flat_timing.rst: flat timing of the assembled design on the top's tree stage (estimates).
 - rebuild_check.rst: the partitions' global route rerun from the committed scripts, and the
   stages' thread counts.

@@ -19,11 +19,14 @@ views. Its own clock tree below the H-tree does not keep its balance once routed
 LVT cells and the ECO stage balances it on the extracted parasitics by threshold-voltage swaps,
 which keep every wire. The flat clock report on the routed top then passes: tap spread 4.7 ps,
 insertion 565.2 ps, skew 83.0 ps. The final extraction reads setup +0.6 ps and hold at FF +3.3 ps,
-and scan shift passes all 64 chains (runs/top_route.rst). The top's full sign-off run fails
-slack (hold at SS -7.18 ps at one scan input), electrical (260 slews at SS), clocks (clock
-slew at TT on the top's own tree) and IR (12.87% static drop against 1.4%), and its size,
-routing and drc checks had not reported when this was written. Flat timing misses hold by 1.2 to 3.6 ps (runs/flat_timing.rst), and the
-top's hold buffers take 10.87% of its cell area.
+and scan shift passes all 64 chains (runs/top_route.rst). The top's full sign-off run (79
+minutes, flow of commit `8e3f37f`) ends SIGNOFF FAIL: drc fails on the H-tree's wires, whose rule
+gives them twice the M6 and M7 minimum width, an even multiple that the deck forbids; size, IR
+(12.87% static drop against 1.4%), slack (hold at SS -7.18 ps at one scan input), clocks (clock
+slew at TT on the top's own tree) and electrical (260 slews at SS) are open; lvs, routing and the
+other checks pass. Flat timing misses hold by 1.2 to 3.6 ps (runs/flat_timing.rst), and the
+top's hold buffers take 10.87% of its cell area. A patch stage after the ECO stage was tried and
+not kept: its slew repair broke setup by 285 ps on the routed result (runs/top_route.rst).
 RTL freeze was declared at commit `0413362` (see below).
 
 ## Targets and results
@@ -50,8 +53,9 @@ RTL freeze was declared at commit `0413362` (see below).
 | SLVT share | at most 35% of cells | 0.8% (lane, routed), 3.88% (top, ECO database) | runs/lane_signoff.rst, runs/top_route.rst |
 | Flat timing, SS and FF, both modes | met | setup met; hold -3.6 ps (func SS), -3.0 ps (func FF), -1.2 ps (shift SS), +3.1 ps (shift FF), from every level's final views (commit `7426322` build of the top; missed) | runs/flat_timing.rst, `make flat-timing` |
 | Detailed route, top | no violation | 0, without the route repair stage (commit `7426322` build); the earlier build needed it for 4 M7 Rect Only on `clk` at its port | runs/top_route.rst |
-| Setup and hold at SS and FF, `nrm_top` routed | met | sign-off: setup met at every corner; hold met at FF, -7.18 ps at SS and -0.59 ps at TT at one scan input (missed); final extraction in the flow: setup +0.6 ps, hold at FF +3.3 ps | runs/top_route.rst, `signoff run` (partial) |
-| Static IR drop, top | at most 1.4% | 12.87% on VDD, 12.51% on VSS, worst inside the partitions (missed; estimate, SRAM power) | runs/top_route.rst, `signoff run` |
+| Setup and hold at SS and FF, `nrm_top` routed | met | sign-off: setup met at every corner; hold met at FF, -7.18 ps at SS and -0.59 ps at TT at one scan input (missed); final extraction in the flow: setup +0.6 ps, hold at FF +3.3 ps | runs/top_route.rst, `signoff run` |
+| Static IR drop, top | at most 1.4% | 12.87% on VDD, 12.51% on VSS, worst inside the partitions (missed; estimate, SRAM power). Scratch copies: 5.45% with the partitions' current spread along their straps; 1.22% so with a stronger top grid (6.80% as the check reads it) | runs/top_route.rst, `signoff run` |
+| DRC, top | no marker | 42 markers (M6.W.3, M7.W.3) on the H-tree's wires in 222 of 1,110 windows (missed) | runs/top_route.rst, `signoff run` |
 
 Figures resting on the SRAMs' timing or power are estimates, because the SRAMs have a typical view
 only and carry a 10% derate.
@@ -98,9 +102,12 @@ reason from a report, a review or a failing test, and coverage runs in CI from t
 
 Misses stand in signoff/pending with their figures. The main ones are the top level's size (the
 merge's receive and item buffers), the routed partitions' utilization, and the routed top's
-sign-off misses: hold at one scan input, slews at SS, clock slews on its own tree, hold buffers
-over 10%, an IR drop of 12.87%, and flat hold by a few ps. Its sign-off run had not finished its
-size, routing and drc checks. The top's ECO route stops now and then on DRT-1231 (a register's pin without an
+sign-off misses: hold at one scan input, slews at SS, clock slews on its own tree, the H-tree's
+wire width (drc), hold buffers over 10%, an IR drop of 12.87%, and flat hold by a few ps. The
+H-tree's rule, the tree builder's groups in the channels and the top's grid need the top rebuilt
+from its power stage (runs/top_route.rst). The IR check puts a hardened partition's current at the
+centre of each of its supply pin shapes, which reads 12.87% where the same layout with the current
+spread along the straps reads 5.45%; the stronger grid is judged by the check as it is. The top's ECO route stops now and then on DRT-1231 (a register's pin without an
 access point inside the router's 2nd iteration), and the stage retries it in a new session with
 that register's nets freed; this build needed four sessions of about 40 minutes. The ECO and
 finish scripts changed for the top (threshold-suffix compare, dont-touch marks, the GDS's own
