@@ -162,7 +162,11 @@ Power
 The block has one supply (``VDD`` and ``VSS``). Its top level carries a mesh on M8 and M9 that
 joins the partitions' M5 supply pins through via stacks, and its supply pins are the M9 straps.
 Each stack from M5 to M8 has two rows of cuts, so that it leaves the M6 tracks under an M8 strap
-free for signals; the top's IR drop with these stacks has not been measured yet.
+free for signals. With this grid the top's static drop reads 12.87% on ``VDD`` in sign-off
+(estimate, SRAM power; runs/top_route.rst), against the budget below: the block does not meet its
+IR budget yet. The top's own cells in the channels drop up to 32 mV even with the partitions'
+current spread along their straps, and a grid with M5 straps of 0.216 um at 5.4 um, the mesh at
+10 um and four-row stacks is the next one to be built.
 The chip connects bumps of 16 um, with each rail on a 50 um pitch, straight onto these straps.
 Static IR drop is budgeted at 2% of the supply per rail from the bumps to the cells, shared as
 0.6% inside a partition and 1.4% at the top.

@@ -538,6 +538,16 @@ reports' own lines, the cause and the fix.
      - 
      - 0
      - 10,045.5
+   * - Full sign-off of the top again, with the drc row pending (top_route.rst)
+     - ``714f801``
+     - nrm_top
+     - SIGNOFF OPEN: every failure stands in signoff/pending (size, IR, drc, slack, clocks, electrical); 23 passed
+     - +0.6
+     - 
+     - -7.18 (SS)
+     - 
+     - 42 markers
+     - 10,027.9
 
 Records
 -------

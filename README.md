@@ -20,7 +20,8 @@ LVT cells and the ECO stage balances it on the extracted parasitics by threshold
 which keep every wire. The flat clock report on the routed top then passes: tap spread 4.7 ps,
 insertion 565.2 ps, skew 83.0 ps. The final extraction reads setup +0.6 ps and hold at FF +3.3 ps,
 and scan shift passes all 64 chains (runs/top_route.rst). The top's full sign-off run (79
-minutes, flow of commit `8e3f37f`) ends SIGNOFF FAIL: drc fails on the H-tree's wires, whose rule
+minutes, flow of commit `8e3f37f`) ended SIGNOFF FAIL, and with the drc miss added to
+signoff/pending it ends SIGNOFF OPEN (runs/top_route.rst): drc fails on the H-tree's wires, whose rule
 gives them twice the M6 and M7 minimum width, an even multiple that the deck forbids; size, IR
 (12.87% static drop against 1.4%), slack (hold at SS -7.18 ps at one scan input), clocks (clock
 slew at TT on the top's own tree) and electrical (260 slews at SS) are open; lvs, routing and the
