@@ -387,8 +387,7 @@ set tap_mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / 5.0}]
 set tree_nets [lmap net [dict values $region_nets] {$net getName}]
 clock_tree_synthesis -clk_nets [join [list {*}$tree_nets {*}$gated_nets ring_clk] " "] \
   -buf_list $top_tree_cells -root_buf [lindex $top_tree_cells end] \
-  -obstruction_aware -repair_clock_nets \
-  -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 25
+  -obstruction_aware -repair_clock_nets
 
 # The tree builder clones a clock gate whose registers lie in several clusters (its "clock gate
 # cloning"), and leaves the clone's clock pin open: the registers behind the clone had no clock
@@ -571,7 +570,7 @@ set pads $::pad_count
 set rules {}
 foreach layer {M6 M7} {
   set tech_layer [[$database getTech] findLayer $layer]
-  lappend rules $layer [expr {3 * [$tech_layer getWidth] / 1e3}]
+  lappend rules $layer [expr {2 * [$tech_layer getWidth] / 1e3}]
 }
 set spacings {}
 foreach layer {M6 M7} {
