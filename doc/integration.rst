@@ -161,14 +161,13 @@ Power
 
 The block has one supply (``VDD`` and ``VSS``). Its top level carries a mesh on M8 and M9 that
 joins the partitions' M5 supply pins through via stacks, and its supply pins are the M9 straps.
-The flow draws the top's M5 straps at 0.216 um on a 5.4 um pitch and the mesh at 10 um, and each
-stack from M5 to M8 has at most four rows of cuts, so that it leaves most M6 tracks under an M8
-strap free for signals. That grid has been built only to the global route. The last routed top had
-M5 straps of 0.12 um at 10.8 um, a 20 um mesh and two-row stacks, and its static drop reads 12.87%
-on ``VDD`` in sign-off (estimate, SRAM power; runs/top_route.rst), against the budget below: the
-block does not meet its IR budget yet. On scratch copies of that layout with the new grid drawn
-in, the drop reads 1.22% with the partitions' current spread along their straps and 6.80% as the
-check reads it.
+Each stack from M5 to M8 has two rows of cuts, so that it leaves the M6 tracks under an M8 strap
+free for signals. With this grid the top's static drop reads 12.87% on ``VDD`` in sign-off
+(estimate, SRAM power; runs/top_route.rst), against the budget below: the block does not meet its
+IR budget yet. On scratch copies of the routed top with M5 straps of 0.216 um at 5.4 um, the mesh
+at 10 um and four-row stacks drawn in, the drop reads 1.22% with the partitions' current spread
+along their straps and 6.80% as the check reads it; a build with that grid has been run only to
+its global route.
 The chip connects bumps of 16 um, with each rail on a 50 um pitch, straight onto these straps.
 Static IR drop is budgeted at 2% of the supply per rail from the bumps to the cells, shared as
 0.6% inside a partition and 1.4% at the top.

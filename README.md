@@ -28,12 +28,11 @@ slew at TT on the top's own tree) and electrical (260 slews at SS) are open; lvs
 other checks pass. Flat timing misses hold by 1.2 to 3.6 ps (runs/flat_timing.rst), and the
 top's hold buffers take 10.87% of its cell area. A patch stage after the ECO stage was tried and
 not kept: its slew repair broke setup by 285 ps on the routed result (runs/top_route.rst).
-The top's final database, GDS, views and sign-off runs above come from the flow of commit
-`8e3f37f` (build of `7426322`). The flow at this commit changes the top for its next build: a
-stronger top grid (M5 straps of 0.216 um at 5.4 um, the M8 and M9 mesh at 10 um, four-row stacks),
-the H-tree's rule at three times the M6 and M7 minimum width, bounded sink groups in the tree
-builder, and the top's clock pin widened in the ECO stage. It has been run to the global route
-only (runs/top_route.rst), so `make` rebuilds the top from its power stage.
+A trial of the top's next grid and tree (M5 straps of 0.216 um at 5.4 um, the M8 and M9 mesh at
+10 um, four-row stacks, the H-tree's rule at three times the M6 and M7 minimum width, bounded sink
+groups in the tree builder; branch `trial-grid`, commit `6f12004`) reached its global route
+without overflow, but with setup at -117.2 ps and hold at -28.8 ps against +10.1 ps and +2.4 ps in
+the last build; it is not in the flow (runs/top_route.rst).
 RTL freeze was declared at commit `0413362` (see below).
 
 ## Targets and results
