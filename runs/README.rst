@@ -548,6 +548,16 @@ reports' own lines, the cause and the fix.
      - 
      - 42 markers
      - 10,027.9
+   * - Top grid and tree trial from the power stage (top_route.rst)
+     - ``6f12004``
+     - nrm_top
+     - global route; M5 0.216 um at 5.4 um, 10 um mesh, four-row stacks, H-tree at three times the minimum width, sink groups of 10 and 25 um; not in the flow
+     - -117.2
+     - -817.4
+     - -28.8
+     - 0
+     - 
+     - 9,642.9
 
 Records
 -------
