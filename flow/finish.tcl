@@ -1,6 +1,7 @@
 source flow/setup.tcl
 source flow/stage_figures.tcl
-read_db $out/6_4_eco.odb
+# The ECO stage's database, or at the top its patch's (mk/backend.mk)
+read_db $out/$::env(FINISH_FROM).odb
 set ::clock_tree_built 1
 read_constraints constraints/$level.func.sdc
 source $platform/setRC.tcl

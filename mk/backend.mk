@@ -119,8 +119,40 @@ $(OUT)/6_4_eco.odb: $(OUT)/eco.hash
 ECO_HOLD_MARGIN := $(if $(filter nrm_search,$(LEVEL)),5,10)
 $(OUT)/eco.hash $(OUT)/6_4_eco.odb: private HOLD_MARGIN := $(ECO_HOLD_MARGIN)
 
+# At the top, a patch after the ECO stage for the misses that sign-off reads on the extracted
+# layout: the H-tree's wire width and the broadcast's drivers (flow/eco_patch.tcl), buffers at
+# register outputs and hold (flow/eco_patch_hold.tcl), then the route in sessions as in the ECO
+# stage (flow/route_patch.tcl). It runs at 8 threads, whatever THREADS the make was given.
+ifeq ($(LEVEL),nrm_top)
+FINISH_FROM := 6_5_patch
+PATCH_THREADS := 8
+PATCH_OPENROAD := openroad -no_init -no_splash -exit -threads $(PATCH_THREADS)
+$(OUT)/patch.hash: $(OUT)/6_4_eco.odb FORCE
+	@$(STAMP) $@ $< flow/setup.tcl flow/stage_figures.tcl flow/patch_common.tcl flow/eco_patch.tcl \
+	  flow/eco_patch_hold.tcl flow/route_patch.tcl $(CONSTRAINTS) $(FINAL_PARTITION_VIEWS) \
+	  --setting HOLD_MARGIN=$(HOLD_MARGIN) --setting ROUTING_LAYERS=$(ROUTING_LAYERS) \
+	  --setting CLOCK_LAYERS=$(CLOCK_LAYERS)
+
+$(OUT)/6_5_patch.odb: $(OUT)/patch.hash
+	rm -f $(OUT)/6_5_patch.blocked $(OUT)/6_5_patch.failed.odb
+	$(PATCH_OPENROAD) -log $(OUT)/logs/6_5_patch.log flow/eco_patch.tcl
+	$(PATCH_OPENROAD) -log $(OUT)/logs/6_5_patch_hold.log flow/eco_patch_hold.tcl
+	@attempt=1; while :; do \
+	  status=0; $(PATCH_OPENROAD) -log $(OUT)/logs/6_5_patch_route$$attempt.log flow/route_patch.tcl || status=$$?; \
+	  if [ $$status -ne 3 ]; then exit $$status; fi; \
+	  if [ $$attempt -ge 4 ]; then echo "patch route stopped on DRT-1231 in $$attempt sessions"; exit 1; fi; \
+	  attempt=$$((attempt + 1)); \
+	done
+
+$(OUT)/patch.hash $(OUT)/6_5_patch.odb: private HOLD_MARGIN := $(ECO_HOLD_MARGIN)
+$(OUT)/6_5_patch.odb: private override export THREADS = $(PATCH_THREADS)
+else
+FINISH_FROM := 6_4_eco
+endif
+export FINISH_FROM
+
 # Fill, final checks, database, netlist and GDS
-$(OUT)/finish.hash: $(OUT)/6_4_eco.odb FORCE
+$(OUT)/finish.hash: $(OUT)/$(FINISH_FROM).odb FORCE
 	@$(STAMP) $@ $< flow/setup.tcl flow/stage_figures.tcl flow/finish.tcl $(CONSTRAINTS) \
 	  $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/6_final.gds $(BUILD)/$(p)/final/$(p).lef)
 
