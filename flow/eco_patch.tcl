@@ -86,7 +86,12 @@ note "H-tree nets routed again at three times the minimum width: [llength $htree
 # again, since a larger input loads the driver ahead of it.
 set_max_transition [expr {0.9 * 320}] [current_design]
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
+# The incremental route has only the room that the routed nets leave. With a quarter of M6 and M7
+# withheld as well, the stepped-up drivers' nets were sent down to M2 and M3 and around the
+# central channel (beat_data[240] and [42] routed at 607 and 647 um, against 283 and 277 um), and
+# 27 of the drivers broke the slew limit again. M6 and M7 are given in full here.
 set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) 0.25
+set_global_routing_layer_adjustment M6-M7 0
 global_route -start_incremental
 set locked [lock_placed_cells]
 

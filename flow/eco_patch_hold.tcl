@@ -29,6 +29,7 @@ note "second session: [patch_figures]"
 
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) 0.25
+set_global_routing_layer_adjustment M6-M7 0
 global_route -start_incremental
 set locked [lock_placed_cells]
 
