@@ -558,6 +558,46 @@ reports' own lines, the cause and the fix.
      - 0
      - 
      - 9,642.9
+   * - Top grid alone, from the tree stage (top_route.rst)
+     - ``1e7b100``
+     - nrm_top
+     - global route; the grid and the H-tree rule of ``6f12004`` without the sink groups; branch ``trial-grid-only``
+     - +10.0
+     - 0
+     - +3.0
+     - 0
+     - 
+     - 9,749.1
+   * - Top sink groups alone, from the tree stage (top_route.rst)
+     - ``167ddf4`` and the tree change of ``065aea0``
+     - nrm_top
+     - global route; not in the flow (95.7 ps between neighbouring receive rows' clocks)
+     - -22.0
+     - -50.0
+     - -15.3
+     - 0
+     - 
+     - 9,526.0
+   * - Top patch stage, first build (top_route.rst)
+     - ``a2a7ea7``
+     - nrm_top
+     - patch route and finish; sign-off --only slack, electrical, clocks: slack passes, 27 slews, 424 clock pins
+     - +0.1
+     - 0
+     - +0.7
+     - 
+     - 0
+     - 10,041.4
+   * - Top patch stage, second build (top_route.rst)
+     - ``96c4456``
+     - nrm_top
+     - finish and views; sign-off slack passes, 7 slews; clock report skew 100.8 ps; flat hold -1.6 ps at FF
+     - +4.0
+     - 0
+     - +3.5
+     - 
+     - 0
+     - 10,041.4
 
 Records
 -------
@@ -580,7 +620,8 @@ Records
   routing abstracts and the tree builder's rules, the M8 straps' zero-capacity rows, the clock gate
   clones without clock, the bench's assertions before reset, the converged global route, the
   routed top's clock balance, its complete sign-off run and the reading of each miss, the IR
-  trials of the top's grid, and the patch stage that was tried and not kept.
+  trials of the top's grid, the patch stage that was tried and not kept, the grid and the sink
+  groups tried apart, and the patch stage in the flow.
 - flat_timing.rst: flat timing of the assembled design on the top's tree stage (estimates).
 - rebuild_check.rst: the partitions' global route rerun from the committed scripts, and the
   stages' thread counts.

@@ -97,3 +97,27 @@ The worst hold path at SS and FF in functional mode runs from the port ``scan_in
 ``u_merge.g_lane[1].u_receive.g_row[3].stored[295]/SI`` (-3.56 ps and -3.00 ps); the next at SS,
 and the worst in shift mode at SS, from ``u_ingress.wr_valid[1]`` to the lane's
 ``u_lane1/wr_valid_q`` (-1.16 ps), a boundary path from the top into lane 1.
+
+Flat timing after the top's patch stage (commit ``698feaa`` build of the top)
+-----------------------------------------------------------------------------
+
+``make flat-timing THREADS=3`` on every level's final netlist and SPEF, the top's from its final
+views after the patch stage:
+
+::
+
+  PASS  flat func at SS: setup WNS 4.0 ps, TNS 0.0 ps
+  PASS  flat func at SS: hold WNS 0.6 ps, TNS 0.0 ps
+  PASS  flat func at FF: setup WNS 226.0 ps, TNS 0.0 ps
+  FAIL  flat func at FF: hold WNS -1.6 ps, TNS -1.6 ps
+  PASS  flat shift at SS: setup WNS 4171.2 ps, TNS 0.0 ps
+  PASS  flat shift at SS: hold WNS 0.6 ps, TNS 0.0 ps
+  PASS  flat shift at FF: setup WNS 4540.4 ps, TNS 0.0 ps
+  FAIL  flat shift at FF: hold WNS -1.6 ps, TNS -1.6 ps
+
+The scan input's miss is gone. The one endpoint left is the boundary path from
+``u_ingress.wr_valid[1]`` to ``u_lane1/wr_valid_q``, now at FF (-1.59 ps), after the patch gave it
+a ``BUFx2`` for an 18 ps margin at the top. In the flat report the launch and capture clocks part
+at the ``clk`` port itself, so no reconvergence credit applies, and the capture clock runs 167 ps
+inside the lane (198.1 to 365.4 ps at FF). How far the top's view of the same path lies from the
+flat one after the route has not been read.
