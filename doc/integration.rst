@@ -166,8 +166,9 @@ free for signals. With this grid the top's static drop reads 12.87% on ``VDD`` i
 (estimate, SRAM power; runs/top_route.rst), against the budget below: the block does not meet its
 IR budget yet. On scratch copies of the routed top with M5 straps of 0.216 um at 5.4 um, the mesh
 at 10 um and four-row stacks drawn in, the drop reads 1.22% with the partitions' current spread
-along their straps and 6.80% as the check reads it; a build with that grid has been run only to
-its global route.
+along their straps and 6.80% as the check reads it. A build with that grid met timing at its
+global route and has reached its detailed route (branch ``top-grid``); it has not been signed
+off.
 The chip connects bumps of 16 um, with each rail on a 50 um pitch, straight onto these straps.
 Static IR drop is budgeted at 2% of the supply per rail from the bumps to the cells, shared as
 0.6% inside a partition and 1.4% at the top.

@@ -598,6 +598,16 @@ reports' own lines, the cause and the fix.
      - 
      - 0
      - 10,041.4
+   * - Full sign-off of the patched top (top_route.rst)
+     - ``698feaa``
+     - nrm_top
+     - SIGNOFF OPEN: 25 passed (slack, drc, lvs, routing among them); open: size, IR, clocks, electrical
+     - +4.0
+     - 
+     - +3.5
+     - 
+     - 0 markers
+     - 10,041.4
 
 Records
 -------

@@ -12,27 +12,26 @@ The design is **not signed off**. Both partitions give SIGNOFF PASS in full runs
 rebuilds with the commit `cfc8582` flow: the lane with setup +13.2 ps and hold +8.7 ps
 (runs/lane_signoff.rst), the search partition with setup +9.5 ps and hold +4.85 ps
 (runs/search_signoff.rst); figures in runs/signoff.csv. Their global route, rerun from the
-committed scripts, gives byte-identical databases (runs/rebuild_check.rst). The top was rebuilt
-from its floorplan against the partitions' final abstracts and now has a routed database, GDS and
-views. Its own clock tree below the H-tree does not keep its balance once routed on any estimate
-(its registers spread from 428.9 to 608.1 ps on the extracted parasitics), so the tree is built of
-LVT cells and the ECO stage balances it on the extracted parasitics by threshold-voltage swaps,
-which keep every wire. The flat clock report on the routed top then passes: tap spread 4.7 ps,
-insertion 565.2 ps, skew 83.0 ps. The final extraction reads setup +0.6 ps and hold at FF +3.3 ps,
-and scan shift passes all 64 chains (runs/top_route.rst). The top's full sign-off run (79
-minutes, flow of commit `8e3f37f`) ended SIGNOFF FAIL, and with the drc miss added to
-signoff/pending it ends SIGNOFF OPEN (runs/top_route.rst): drc fails on the H-tree's wires, whose rule
-gives them twice the M6 and M7 minimum width, an even multiple that the deck forbids; size, IR
-(12.87% static drop against 1.4%), slack (hold at SS -7.18 ps at one scan input), clocks (clock
-slew at TT on the top's own tree) and electrical (260 slews at SS) are open; lvs, routing and the
-other checks pass. Flat timing misses hold by 1.2 to 3.6 ps (runs/flat_timing.rst), and the
-top's hold buffers take 10.87% of its cell area. A patch stage after the ECO stage was tried and
-not kept: its slew repair broke setup by 285 ps on the routed result (runs/top_route.rst).
-A trial of the top's next grid and tree (M5 straps of 0.216 um at 5.4 um, the M8 and M9 mesh at
-10 um, four-row stacks, the H-tree's rule at three times the M6 and M7 minimum width, bounded sink
-groups in the tree builder; branch `trial-grid`, commit `6f12004`) reached its global route
-without overflow, but with setup at -117.2 ps and hold at -28.8 ps against +10.1 ps and +2.4 ps in
-the last build; it is not in the flow (runs/top_route.rst).
+committed scripts, gives byte-identical databases (runs/rebuild_check.rst).
+
+The top has a routed database, GDS and views. It was built from its floorplan against the
+partitions' final abstracts (commit `7426322` build), and a patch stage after its ECO stage
+(commit `698feaa` build) widens the H-tree's wires to three times the M6 and M7 minimum, steps up
+the drivers of the ingress broadcast in place, and repairs hold at the scan inputs and into the
+partitions. The full sign-off run of the patched top (98 minutes) ends SIGNOFF OPEN: 25 checks pass, among them slack (setup +4.0 ps, hold +3.5 ps), drc, lvs and routing, and size, IR (12.87%), clocks (422 clock pins over 60 ps at TT) and electrical (7 slews at SS) stand open in signoff/pending (runs/top_route.rst). The
+flow's final extraction reads setup +4.0 ps and hold at FF +3.5 ps, and scan shift passes all 64
+chains. Flat timing misses hold at FF by 1.6 ps at one boundary path (runs/flat_timing.rst). The
+flat clock report reads a tap spread of 8.2 ps and an insertion delay of 583.3 ps, but a skew of
+100.8 ps against 100, because the H-tree routed wider brings the partitions' registers about
+20 ps later than the ECO stage's balance allowed for. The top's hold buffers take 10.90% of its
+cell area.
+
+A top with the stronger grid (M5 straps of 0.216 um at 5.4 um, an M8 and M9 mesh at 10 um,
+four-row stacks), the H-tree's wider rule from its tree stage on, and the clock balance run again
+after the patch is on branch `top-grid` (commit `ee63ce2`). Its global route met timing (setup
++10.0 ps, hold at FF +3.0 ps); its detailed route ended with 4 violations, and its route repair
+has not yet run to its end. Bounded sink groups in the tree builder, tried for the clock-pin
+slew, lost setup and hold at the global route and are not used (runs/top_route.rst).
 RTL freeze was declared at commit `0413362` (see below).
 
 ## Targets and results
@@ -53,15 +52,17 @@ RTL freeze was declared at commit `0413362` (see below).
 | Channels between partitions | at most 10 um | 9.91 to 9.96 um | `make check-metrics` on the placed top |
 | Cells, all levels | about 110,000 | about 165,000 (missed) | runs/trial_synthesis.rst |
 | Utilization of the partitions | 56% | floorplan 55.3% lane, 55.3% search; routed lane 62.5%, routed search 58.2% (missed) | runs/search_floorplan.rst, runs/lane_signoff.rst |
-| Tap arrival spread at SS | at most 20 ps | 4.7 ps, flat, on the routed top's ECO database of the commit `7426322` build (top and partitions extracted) | runs/top_route.rst, `make clock-report` |
-| Insertion delay, skew | at most 595 ps, 100 ps | 565.2 ps and 83.0 ps, same run, after the ECO stage's clock balance (the top's registers 482.3 to 565.2 ps); before the balance that build's top registers read 428.9 to 608.1 ps | runs/top_route.rst, `make clock-report` |
-| Hold buffers | under 10% of cell area | 9.71% (lane, routed), 2.43% (search, routed), 10.87% (top, ECO database of the commit `7426322` build; missed) | `make check-metrics`, runs/lane_signoff.rst, runs/search_signoff.rst, runs/top_route.rst |
-| SLVT share | at most 35% of cells | 0.8% (lane, routed), 3.88% (top, ECO database) | runs/lane_signoff.rst, runs/top_route.rst |
-| Flat timing, SS and FF, both modes | met | setup met; hold -3.6 ps (func SS), -3.0 ps (func FF), -1.2 ps (shift SS), +3.1 ps (shift FF), from every level's final views (commit `7426322` build of the top; missed) | runs/flat_timing.rst, `make flat-timing` |
-| Detailed route, top | no violation | 0, without the route repair stage (commit `7426322` build); the earlier build needed it for 4 M7 Rect Only on `clk` at its port | runs/top_route.rst |
-| Setup and hold at SS and FF, `nrm_top` routed | met | sign-off: setup met at every corner; hold met at FF, -7.18 ps at SS and -0.59 ps at TT at one scan input (missed); final extraction in the flow: setup +0.6 ps, hold at FF +3.3 ps | runs/top_route.rst, `signoff run` |
-| Static IR drop, top | at most 1.4% | 12.87% on VDD, 12.51% on VSS, worst inside the partitions (missed; estimate, SRAM power). Scratch copies: 5.45% with the partitions' current spread along their straps; 1.22% so with a stronger top grid (6.80% as the check reads it) | runs/top_route.rst, `signoff run` |
-| DRC, top | no marker | 42 markers (M6.W.3, M7.W.3) on the H-tree's wires in 222 of 1,110 windows (missed) | runs/top_route.rst, `signoff run` |
+| Tap arrival spread at SS | at most 20 ps | 8.2 ps, flat, on the patched top's final database of the commit `698feaa` build (top and partitions extracted); 4.7 ps after the ECO stage | runs/top_route.rst, `make clock-report` |
+| Insertion delay, skew | at most 595 ps, 100 ps | 583.3 ps and 100.8 ps (skew missed), same run; the H-tree routed wider in the patch stage brings the partitions' registers about 20 ps later. After the ECO stage's balance: 565.2 ps and 83.0 ps | runs/top_route.rst, `make clock-report` |
+| Hold buffers | under 10% of cell area | 9.71% (lane, routed), 2.43% (search, routed), 10.90% (top, final database of the commit `698feaa` build; missed) | `make check-metrics`, runs/lane_signoff.rst, runs/search_signoff.rst, runs/top_route.rst |
+| SLVT share | at most 35% of cells | 0.8% (lane, routed), 3.88% (top, final database) | runs/lane_signoff.rst, runs/top_route.rst |
+| Flat timing, SS and FF, both modes | met | setup met; hold +0.6 ps at SS in both modes, -1.6 ps at FF in both modes at one boundary path (missed), from every level's final views (commit `698feaa` build of the top) | runs/flat_timing.rst, `make flat-timing` |
+| Detailed route, top | no violation | 0 after the patch stage's route, in one session (commit `698feaa` build) | runs/top_route.rst |
+| Setup and hold at SS and FF, `nrm_top` routed | met | sign-off slack passes in both modes at every corner (commit `698feaa` build); final extraction in the flow: setup +4.0 ps, hold at FF +3.5 ps | runs/top_route.rst, `signoff run` |
+| Static IR drop, top | at most 1.4% | 12.87% on VDD, 12.51% on VSS, worst inside the partitions, in the full sign-off run of the commit `698feaa` build (missed; estimate, SRAM power). Scratch copies: 5.45% with the partitions' current spread along their straps; 1.22% so with a stronger top grid (6.80% as the check reads it) | runs/top_route.rst, `signoff run` |
+| DRC, top | no marker | passes in the full sign-off run of the commit `698feaa` build (222 of 1,110 windows); the earlier build's 42 M6.W.3 and M7.W.3 markers on the H-tree's wires are gone | runs/top_route.rst, `signoff run` |
+| Slew at SS, top | Liberty's limits | 7 pins over, worst 0.336 ns (missed); 260 pins, worst 0.532 ns, before the patch stage | runs/top_route.rst, `signoff run` |
+| Clock slew at TT, top | at most 60 ps | 422 of 12,517 clock pins over, worst 210.3 ps, on the top's own tree (missed) | runs/top_route.rst, `signoff run` |
 
 Figures resting on the SRAMs' timing or power are estimates, because the SRAMs have a typical view
 only and carry a 10% derate.
@@ -108,15 +109,16 @@ reason from a report, a review or a failing test, and coverage runs in CI from t
 
 Misses stand in signoff/pending with their figures. The main ones are the top level's size (the
 merge's receive and item buffers), the routed partitions' utilization, and the routed top's
-sign-off misses: hold at one scan input, slews at SS, clock slews on its own tree, the H-tree's
-wire width (drc), hold buffers over 10%, an IR drop of 12.87%, and flat hold by a few ps. The
-H-tree's rule, the tree builder's groups in the channels and the top's grid need the top rebuilt
-from its power stage (runs/top_route.rst). The IR check puts a hardened partition's current at the
-centre of each of its supply pin shapes, which reads 12.87% where the same layout with the current
-spread along the straps reads 5.45%; the stronger grid is judged by the check as it is. The top's ECO route stops now and then on DRT-1231 (a register's pin without an
-access point inside the router's 2nd iteration), and the stage retries it in a new session with
-that register's nets freed; this build needed four sessions of about 40 minutes. The ECO and
-finish scripts changed for the top (threshold-suffix compare, dont-touch marks, the GDS's own
-folder), and the partitions' stages read them, so those stages rerun when the partitions are next
-built (whether they give the same databases is not yet known). `make signoff` has not yet run
-from a clean build to its end.
+misses: clock slews on its own tree, 7 slews at SS, an IR drop of 12.87%, a skew of 100.8 ps,
+hold buffers over 10%, and flat hold by 1.6 ps. The tree builder's long groups in the narrow
+channels give the clock slews, and bounding the groups broke hold between neighbouring rows, so
+that fix is still open. The IR check puts a hardened partition's current at the centre of each of
+its supply pin shapes, which reads 12.87% where the same layout with the current spread along the
+straps reads 5.45%; the stronger grid on branch `top-grid` read 6.80% as the check reads it on a
+scratch copy, and 1.22% with the current spread. The patch stage's incremental route still sends
+some stepped-up drivers' nets longer than before. The top's ECO route stops now and then on
+DRT-1231 (a register's pin without an access point inside the router's 2nd iteration), and the
+stage retries it in a new session with that register's nets freed. The ECO and finish scripts
+changed for the top, and the partitions' stages read them, so those stages rerun when the
+partitions are next built (whether they give the same databases is not yet known). `make signoff`
+has not yet run from a clean build to its end.
