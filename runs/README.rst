@@ -638,6 +638,26 @@ reports' own lines, the cause and the fix.
      - 
      - 705 after iteration 1
      - 
+   * - Sign-off IR check tried again, ``--only power,ir`` (top_route.rst)
+     - ``698feaa``
+     - nrm_top
+     - SIGNOFF PARTIAL: power passes; IR 12.873% on VDD, 12.511% on VSS as before (``tool:`` row)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - Top on the stronger grid, ECO stage with the nets at grid-line pin ends freed (top_route.rst)
+     - ``433211e``
+     - nrm_top
+     - ECO route clean in one session (46 nets freed first)
+     - -4.8
+     - -17.1
+     - +4.9
+     - 
+     - 0 violations
+     - 10,011.0
 
 Records
 -------
@@ -661,7 +681,8 @@ Records
   clones without clock, the bench's assertions before reset, the converged global route, the
   routed top's clock balance, its complete sign-off run and the reading of each miss, the IR
   trials of the top's grid, the patch stage that was tried and not kept, the grid and the sink
-  groups tried apart, and the patch stage in the flow.
+  groups tried apart, the patch stage in the flow, the own IR check, the stronger grid routed,
+  and the cause of the ECO route's DRT-1231 stops.
 - flat_timing.rst: flat timing of the assembled design on the top's tree stage (estimates).
 - rebuild_check.rst: the partitions' global route rerun from the committed scripts, and the
   stages' thread counts.

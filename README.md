@@ -35,10 +35,12 @@ cell area.
 A top with the stronger grid (M5 straps of 0.216 um at 5.4 um, an M8 and M9 mesh at 10 um,
 four-row stacks), the H-tree's wider rule from its tree stage on, and the clock balance run again
 after the patch is on branch `top-grid` (commit `ee63ce2`). Its global route met timing (setup
-+10.0 ps, hold at FF +3.0 ps), and its route repair left no violation. Its ECO stage met setup
-by 22 swaps and hold at a 10 ps margin by 995 buffers, but its route stopped on DRT-1231 (a
-register's pin without an access point) in each of four sessions; the stage now resumes and
-allows eight, and its patch, balance, views and sign-off are still to come. Bounded sink groups in the tree builder, tried for the clock-pin
++10.0 ps, hold at FF +3.0 ps), and its route repair left no violation. Its ECO route had stopped on
+DRT-1231 (a pin without an access point) in six sessions. Each stop, there and in the earlier
+builds, was at a wire of the first route that ends on its own pin exactly at a line of the
+router's grid, where a later worker's edge takes the pin in without its access points; the ECO
+and patch routes now free such nets before they route (46 at the top), and the ECO route then
+ended clean in one session (setup -4.8 ps, hold +4.9 ps before the patch; runs/top_route.rst). Bounded sink groups in the tree builder, tried for the clock-pin
 slew, lost setup and hold at the global route and are not used (runs/top_route.rst).
 RTL freeze was declared at commit `0413362` (see below).
 
@@ -126,9 +128,9 @@ each of its supply pin shapes and reads 12.87%. This is a limit of the command, 
 with `tool:`, and `make ir-report`, which draws the current along the straps, stands in: it reads
 5.47% and 7.85% on the signed-off build, a real miss of that grid in the west strip. The stronger
 grid on branch `top-grid` read 1.22% on `VDD` so on a scratch copy and awaits its own run. The patch stage's incremental route still sends
-some stepped-up drivers' nets longer than before. The top's ECO route stops now and then on
-DRT-1231 (a register's pin without an access point inside the router's 2nd iteration), and the
-stage retries it in a new session with that register's nets freed. The ECO and finish scripts
+some stepped-up drivers' nets longer than before. The ECO and patch routes free the nets whose
+wires end on their own pin at a routing-grid line, the cause of every DRT-1231 stop seen so far,
+and keep the retry in a new session as a fallback. The ECO and finish scripts
 changed for the top, and the partitions' stages read them, so those stages rerun when the
 partitions are next built (whether they give the same databases is not yet known). `make signoff`
 has not yet run from a clean build to its end.
