@@ -34,8 +34,9 @@ set report [open $out/reports/6_5_patch.txt w]
 note "before: [patch_figures]"
 
 # H-tree width. Twice the minimum width on M6 and M7 breaks the deck's rule against even
-# multiples (M6.W.3, M7.W.3), so the rule becomes three times the minimum, the H-tree's nets are
-# routed again, and the clock pin grows to three times the M7 minimum about its centre.
+# multiples (M6.W.3, M7.W.3), so a rule still at twice the minimum becomes three times it and the
+# H-tree's nets are routed again, and the clock pin grows to three times the M7 minimum about its
+# centre.
 set tech [[ord::get_db] getTech]
 set htree_rule [$block findNonDefaultRule htree]
 if {$htree_rule eq "NULL"} {
@@ -51,13 +52,22 @@ foreach net [$block getNets] {
 if {[llength $htree_nets] == 0} {
   error "no net carries the H-tree rule"
 }
+set widened_rule 0
 foreach layer_name {M6 M7} {
   set layer [$tech findLayer $layer_name]
   set layer_rule [$htree_rule getLayerRule $layer]
   if {$layer_rule eq "NULL"} {
     error "the H-tree rule has no $layer_name width"
   }
-  $layer_rule setWidth [expr {3 * [$layer getWidth]}]
+  if {[$layer_rule getWidth] == 2 * [$layer getWidth]} {
+    $layer_rule setWidth [expr {3 * [$layer getWidth]}]
+    set widened_rule 1
+  } elseif {[$layer_rule getWidth] != 3 * [$layer getWidth]} {
+    error "the H-tree rule's $layer_name width is [$layer_rule getWidth], neither two nor three times the minimum"
+  }
+}
+if {!$widened_rule} {
+  set htree_nets {}
 }
 set minimum [[$tech findLayer M7] getWidth]
 set widened 0
@@ -75,8 +85,17 @@ foreach bpin [[$block findBTerm clk] getBPins] {
     incr widened
   }
 }
-if {$widened != 1} {
-  error "expected one clock pin shape at twice the M7 minimum, found $widened"
+# A top whose ECO stage widened the pin already has it at three times the minimum
+set wide 0
+foreach bpin [[$block findBTerm clk] getBPins] {
+  foreach box [$bpin getBoxes] {
+    if {[[$box getTechLayer] getName] eq "M7" && [$box getDX] == 3 * $minimum} {
+      incr wide
+    }
+  }
+}
+if {$wide != 1} {
+  error "expected one clock pin shape at three times the M7 minimum, found $wide"
 }
 note "H-tree nets routed again at three times the minimum width: [llength $htree_nets]; clock pin shapes widened: $widened"
 

@@ -26,17 +26,17 @@ foreach net [$block getNets] {
   dict set before [$net getName] [net_pins $net]
 }
 
-# Clock pins. A 48 nm M5 pin is twice the layer's minimum width, which the deck forbids for an
-# upright M5 shape, so each clock pin grows to three times the minimum about its centre and its
-# net is routed again.
+# Clock pins. A 48 nm M5 pin (a partition's) or a 64 nm M7 pin (the top's) is twice the layer's
+# minimum width, which the deck forbids for an upright shape on these layers (W.3), so each clock
+# pin grows to three times the minimum about its centre and its net is routed again.
 set touched {}
-set minimum [[$tech findLayer M5] getWidth]
 foreach name {clk ring_clk} {
   set bterm [$block findBTerm $name]
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       set layer [$box getTechLayer]
-      if {[$layer getName] ne "M5" || [$box getDX] != 2 * $minimum} {
+      set minimum [$layer getWidth]
+      if {[$layer getName] ni {M5 M7} || [$box getDX] != 2 * $minimum} {
         continue
       }
       set centre [expr {([$box xMin] + [$box xMax]) / 2}]

@@ -570,7 +570,7 @@ set pads $::pad_count
 set rules {}
 foreach layer {M6 M7} {
   set tech_layer [[$database getTech] findLayer $layer]
-  lappend rules $layer [expr {2 * [$tech_layer getWidth] / 1e3}]
+  lappend rules $layer [expr {3 * [$tech_layer getWidth] / 1e3}]
 }
 set spacings {}
 foreach layer {M6 M7} {
