@@ -1,6 +1,6 @@
 source flow/setup.tcl
 source flow/stage_figures.tcl
-# The ECO stage's database, or at the top its patch's (mk/backend.mk)
+# The ECO stage's database, or at the top its clock balance after the patch (mk/backend.mk)
 read_db $out/$::env(FINISH_FROM).odb
 set ::clock_tree_built 1
 read_constraints constraints/$level.func.sdc

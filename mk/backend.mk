@@ -124,7 +124,7 @@ $(OUT)/eco.hash $(OUT)/6_4_eco.odb: private HOLD_MARGIN := $(ECO_HOLD_MARGIN)
 # register outputs and hold (flow/eco_patch_hold.tcl), then the route in sessions as in the ECO
 # stage (flow/route_patch.tcl). It runs at 8 threads, whatever THREADS the make was given.
 ifeq ($(LEVEL),nrm_top)
-FINISH_FROM := 6_5_patch
+FINISH_FROM := 6_6_balance
 PATCH_THREADS := 8
 PATCH_OPENROAD := openroad -no_init -no_splash -exit -threads $(PATCH_THREADS)
 $(OUT)/patch.hash: $(OUT)/6_4_eco.odb FORCE
@@ -146,6 +146,15 @@ $(OUT)/6_5_patch.odb: $(OUT)/patch.hash
 
 $(OUT)/patch.hash $(OUT)/6_5_patch.odb: private HOLD_MARGIN := $(ECO_HOLD_MARGIN)
 $(OUT)/6_5_patch.odb: private override export THREADS = $(PATCH_THREADS)
+
+# The top's own tree balanced again on the patch's extraction, by threshold swaps alone
+$(OUT)/balance.hash: $(OUT)/6_5_patch.odb FORCE
+	@$(STAMP) $@ $< flow/setup.tcl flow/stage_figures.tcl flow/clock_balance.tcl flow/clock_rebalance.tcl \
+	  $(CONSTRAINTS) $(FINAL_PARTITION_VIEWS)
+
+$(OUT)/6_6_balance.odb: $(OUT)/balance.hash
+	$(PATCH_OPENROAD) -log $(OUT)/logs/6_6_balance.log flow/clock_rebalance.tcl
+$(OUT)/6_6_balance.odb: private override export THREADS = $(PATCH_THREADS)
 else
 FINISH_FROM := 6_4_eco
 endif
