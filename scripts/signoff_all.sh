@@ -46,6 +46,8 @@ own_checks() {
     step "scan-shift-$level" run_make scan-shift LEVEL="$level" SCAN_ODB="$BUILD/$level/6_final.odb"
   done
   step clock-report run_make clock-report CLOCK_TOP_ODB="$BUILD/nrm_top/6_final.odb"
+  step ir-report run_make ir-report
+  step ir-report-bad run_make ir-report-bad
   step flat-timing run_make flat-timing
   step xcheck run_make xcheck
 }
