@@ -100,13 +100,21 @@ $(OUT)/eco.hash: $(OUT)/6_3_detail_route.odb FORCE
 
 # The routing stops with exit status 3 when the router finds a pin without an access point
 # (DRT-1231); it then runs again in a fresh session with that register's signal nets freed too.
+# The top's route has needed four and more such sessions, so a run that stopped at the session
+# limit resumes from its unrouted database and list of registers while its inputs are unchanged.
+ECO_ROUTE_SESSIONS := 8
 $(OUT)/6_4_eco.odb: $(OUT)/eco.hash
-	rm -f $(OUT)/6_4_eco.blocked $(OUT)/6_4_eco.failed.odb
-	$(ROUTE_OPENROAD) -log $(OUT)/logs/6_4_eco.log flow/eco_repair.tcl
-	@attempt=1; while :; do \
+	@if [ -f $(OUT)/6_4_eco.blocked ] && [ $(OUT)/6_4_eco.unrouted.odb -nt $(OUT)/eco.hash ]; then \
+	  echo "ECO route: resuming after $$(wc -l < $(OUT)/6_4_eco.blocked) sessions"; \
+	else \
+	  rm -f $(OUT)/6_4_eco.blocked $(OUT)/6_4_eco.failed.odb; \
+	  $(ROUTE_OPENROAD) -log $(OUT)/logs/6_4_eco.log flow/eco_repair.tcl || exit 1; \
+	fi
+	@attempt=1; [ -f $(OUT)/6_4_eco.blocked ] && attempt=$$(($$(wc -l < $(OUT)/6_4_eco.blocked) + 1)); \
+	while :; do \
 	  status=0; $(ROUTE_OPENROAD) -log $(OUT)/logs/6_4_eco_route$$attempt.log flow/route_eco.tcl || status=$$?; \
 	  if [ $$status -ne 3 ]; then exit $$status; fi; \
-	  if [ $$attempt -ge 4 ]; then echo "ECO route stopped on DRT-1231 in $$attempt sessions"; exit 1; fi; \
+	  if [ $$attempt -ge $(ECO_ROUTE_SESSIONS) ]; then echo "ECO route stopped on DRT-1231 in $$attempt sessions"; exit 1; fi; \
 	  attempt=$$((attempt + 1)); \
 	done
 
