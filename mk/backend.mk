@@ -102,6 +102,8 @@ $(OUT)/eco.hash: $(OUT)/6_3_detail_route.odb FORCE
 # (DRT-1231); it then runs again in a fresh session with that register's signal nets freed too.
 # The top's route has needed four and more such sessions, so a run that stopped at the session
 # limit resumes from its unrouted database and list of registers while its inputs are unchanged.
+# The script records the first register that the router names; every other register named in the
+# same session is added here, so that the next session frees them all.
 ECO_ROUTE_SESSIONS := 8
 $(OUT)/6_4_eco.odb: $(OUT)/eco.hash
 	@if [ -f $(OUT)/6_4_eco.blocked ] && [ $(OUT)/6_4_eco.unrouted.odb -nt $(OUT)/eco.hash ]; then \
@@ -114,6 +116,9 @@ $(OUT)/6_4_eco.odb: $(OUT)/eco.hash
 	while :; do \
 	  status=0; $(ROUTE_OPENROAD) -log $(OUT)/logs/6_4_eco_route$$attempt.log flow/route_eco.tcl || status=$$?; \
 	  if [ $$status -ne 3 ]; then exit $$status; fi; \
+	  sed -nE 's/^\[ERROR DRT-1231\] Pin (.*)\/[^/]+ does not have access point$$/\1/p' \
+	    $(OUT)/logs/6_4_eco_route$$attempt.log | while read -r name; do \
+	    grep -qxF "$$name" $(OUT)/6_4_eco.blocked || echo "$$name" >>$(OUT)/6_4_eco.blocked; done; \
 	  if [ $$attempt -ge $(ECO_ROUTE_SESSIONS) ]; then echo "ECO route stopped on DRT-1231 in $$attempt sessions"; exit 1; fi; \
 	  attempt=$$((attempt + 1)); \
 	done
