@@ -3,9 +3,10 @@ source flow/stage_figures.tcl
 
 # Routing of the ECO stage, on the database that flow/eco_repair.tcl left with the touched nets'
 # wires taken off. The router can stop on a pin that has no access point (DRT-1231), at a register
-# that the ECO did not touch. The make rule then runs this script again in a fresh session, and the
-# signal nets of every register named in 6_4_eco.blocked lose their wires too. Retried in the same
-# session, the router went to thousands of violations in both partitions.
+# that the ECO did not touch; the nets that lead to it lose their wires first (below). Should it
+# stop all the same, the make rule runs this script again in a fresh session, and the signal nets
+# of every register named in 6_4_eco.blocked lose their wires too. Retried in the same session,
+# the router went to thousands of violations in both partitions.
 read_db $out/6_4_eco.unrouted.odb
 set ::clock_tree_built 1
 read_constraints constraints/$level.func.sdc
@@ -13,6 +14,9 @@ source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set blocked_file $out/6_4_eco.blocked
+
+source flow/route_common.tcl
+set grid_freed [free_grid_line_pin_ends $block]
 
 set blocked {}
 if {[file exists $blocked_file]} {
@@ -82,4 +86,5 @@ foreach corner {slow fast} {
 }
 read_constraints constraints/$level.func.sdc
 report_stage_figures 6_4_eco [list "hold before the ECO" "$hold_before ps" \
-  "router violations" $drc_count "registers retried" [llength $blocked]]
+  "router violations" $drc_count "registers retried" [llength $blocked] \
+  "nets freed at routing-grid lines" $grid_freed]

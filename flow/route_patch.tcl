@@ -5,9 +5,13 @@ source flow/stage_figures.tcl
 # nets' wires taken off. As in the ECO stage (flow/route_eco.tcl), a stop on a pin without an
 # access point (DRT-1231) ends the session with status 3, and the make rule runs this script again
 # in a fresh session with the signal nets of each register named in 6_5_patch.blocked freed too.
+# The nets whose wires end on a pin at a routing-grid line, which lead to such stops, are freed
+# first (flow/route_common.tcl).
 read_db $out/6_5_patch.unrouted.odb
 set block [ord::get_db_block]
 set blocked_file $out/6_5_patch.blocked
+source flow/route_common.tcl
+set grid_freed [free_grid_line_pin_ends $block]
 
 set blocked {}
 if {[file exists $blocked_file]} {

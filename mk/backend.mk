@@ -93,7 +93,7 @@ endif
 # ECO on the routed database: the clock pins' width, at the top the balance of its own clock tree,
 # and the last hold misses on extracted parasitics
 $(OUT)/eco.hash: $(OUT)/6_3_detail_route.odb FORCE
-	@$(STAMP) $@ $< flow/setup.tcl flow/stage_figures.tcl flow/eco_repair.tcl flow/route_eco.tcl $(CONSTRAINTS) \
+	@$(STAMP) $@ $< flow/setup.tcl flow/stage_figures.tcl flow/eco_repair.tcl flow/route_eco.tcl flow/route_common.tcl $(CONSTRAINTS) \
 	  $(if $(filter nrm_top,$(LEVEL)),flow/clock_balance.tcl $(FINAL_PARTITION_VIEWS)) \
 	  --setting HOLD_MARGIN=$(HOLD_MARGIN) --setting ROUTING_LAYERS=$(ROUTING_LAYERS) \
 	  --setting CLOCK_LAYERS=$(CLOCK_LAYERS)
@@ -142,7 +142,7 @@ PATCH_THREADS := 8
 PATCH_OPENROAD := openroad -no_init -no_splash -exit -threads $(PATCH_THREADS)
 $(OUT)/patch.hash: $(OUT)/6_4_eco.odb FORCE
 	@$(STAMP) $@ $< flow/setup.tcl flow/stage_figures.tcl flow/patch_common.tcl flow/eco_patch.tcl \
-	  flow/eco_patch_hold.tcl flow/route_patch.tcl $(CONSTRAINTS) $(FINAL_PARTITION_VIEWS) \
+	  flow/eco_patch_hold.tcl flow/route_patch.tcl flow/route_common.tcl $(CONSTRAINTS) $(FINAL_PARTITION_VIEWS) \
 	  --setting HOLD_MARGIN=$(HOLD_MARGIN) --setting ROUTING_LAYERS=$(ROUTING_LAYERS) \
 	  --setting CLOCK_LAYERS=$(CLOCK_LAYERS)
 
