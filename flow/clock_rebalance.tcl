@@ -19,7 +19,14 @@ read_constraints constraints/$level.func.sdc
 source flow/clock_balance.tcl
 clock_balance::run $out/reports/6_6_clock_balance.txt
 read_constraints constraints/$level.func.sdc
+# The resizer updates a swapped cell's nets through the global router, which must hold the routes
+# (without it, repair_timing stopped on a segmentation fault in the router's callback). A swap
+# keeps every pin, so the routed wires stay as they are.
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) 0.25
+global_route -start_incremental
 repair_timing -setup -sequence vt_swap -setup_margin 0 -repair_tns 100
+global_route -end_incremental
 
 report_stage_figures 6_6_balance
 write_db $out/6_6_balance.odb
