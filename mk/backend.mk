@@ -162,7 +162,7 @@ $(OUT)/6_5_patch.odb: private override export THREADS = $(PATCH_THREADS)
 
 # The top's own tree balanced again on the patch's extraction, by threshold swaps alone
 $(OUT)/balance.hash: $(OUT)/6_5_patch.odb FORCE
-	@$(STAMP) $@ $< flow/setup.tcl flow/stage_figures.tcl flow/clock_balance.tcl flow/clock_rebalance.tcl \
+	@$(STAMP) $@ $< flow/setup.tcl flow/stage_figures.tcl flow/clock_balance.tcl flow/clock_rebalance.tcl flow/route_common.tcl \
 	  $(CONSTRAINTS) $(FINAL_PARTITION_VIEWS) \
 	  --setting ROUTING_LAYERS=$(ROUTING_LAYERS) --setting CLOCK_LAYERS=$(CLOCK_LAYERS)
 
