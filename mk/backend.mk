@@ -93,20 +93,33 @@ endif
 # ECO on the routed database: the clock pins' width, at the top the balance of its own clock tree,
 # and the last hold misses on extracted parasitics
 $(OUT)/eco.hash: $(OUT)/6_3_detail_route.odb FORCE
-	@$(STAMP) $@ $< flow/setup.tcl flow/stage_figures.tcl flow/eco_repair.tcl flow/route_eco.tcl $(CONSTRAINTS) \
+	@$(STAMP) $@ $< flow/setup.tcl flow/stage_figures.tcl flow/eco_repair.tcl flow/route_eco.tcl flow/route_common.tcl $(CONSTRAINTS) \
 	  $(if $(filter nrm_top,$(LEVEL)),flow/clock_balance.tcl $(FINAL_PARTITION_VIEWS)) \
 	  --setting HOLD_MARGIN=$(HOLD_MARGIN) --setting ROUTING_LAYERS=$(ROUTING_LAYERS) \
 	  --setting CLOCK_LAYERS=$(CLOCK_LAYERS)
 
 # The routing stops with exit status 3 when the router finds a pin without an access point
 # (DRT-1231); it then runs again in a fresh session with that register's signal nets freed too.
+# The top's route has needed four and more such sessions, so a run that stopped at the session
+# limit resumes from its unrouted database and list of registers while its inputs are unchanged.
+# The script records the first register that the router names; every other register named in the
+# same session is added here, so that the next session frees them all.
+ECO_ROUTE_SESSIONS := 8
 $(OUT)/6_4_eco.odb: $(OUT)/eco.hash
-	rm -f $(OUT)/6_4_eco.blocked $(OUT)/6_4_eco.failed.odb
-	$(ROUTE_OPENROAD) -log $(OUT)/logs/6_4_eco.log flow/eco_repair.tcl
-	@attempt=1; while :; do \
+	@if [ -f $(OUT)/6_4_eco.blocked ] && [ $(OUT)/6_4_eco.unrouted.odb -nt $(OUT)/eco.hash ]; then \
+	  echo "ECO route: resuming after $$(wc -l < $(OUT)/6_4_eco.blocked) sessions"; \
+	else \
+	  rm -f $(OUT)/6_4_eco.blocked $(OUT)/6_4_eco.failed.odb; \
+	  $(ROUTE_OPENROAD) -log $(OUT)/logs/6_4_eco.log flow/eco_repair.tcl || exit 1; \
+	fi
+	@attempt=1; [ -f $(OUT)/6_4_eco.blocked ] && attempt=$$(($$(wc -l < $(OUT)/6_4_eco.blocked) + 1)); \
+	while :; do \
 	  status=0; $(ROUTE_OPENROAD) -log $(OUT)/logs/6_4_eco_route$$attempt.log flow/route_eco.tcl || status=$$?; \
 	  if [ $$status -ne 3 ]; then exit $$status; fi; \
-	  if [ $$attempt -ge 4 ]; then echo "ECO route stopped on DRT-1231 in $$attempt sessions"; exit 1; fi; \
+	  sed -nE 's/^\[ERROR DRT-1231\] Pin (.*)\/[^/]+ does not have access point$$/\1/p' \
+	    $(OUT)/logs/6_4_eco_route$$attempt.log | while read -r name; do \
+	    grep -qxF "$$name" $(OUT)/6_4_eco.blocked || echo "$$name" >>$(OUT)/6_4_eco.blocked; done; \
+	  if [ $$attempt -ge $(ECO_ROUTE_SESSIONS) ]; then echo "ECO route stopped on DRT-1231 in $$attempt sessions"; exit 1; fi; \
 	  attempt=$$((attempt + 1)); \
 	done
 
@@ -124,12 +137,12 @@ $(OUT)/eco.hash $(OUT)/6_4_eco.odb: private HOLD_MARGIN := $(ECO_HOLD_MARGIN)
 # register outputs and hold (flow/eco_patch_hold.tcl), then the route in sessions as in the ECO
 # stage (flow/route_patch.tcl). It runs at 8 threads, whatever THREADS the make was given.
 ifeq ($(LEVEL),nrm_top)
-FINISH_FROM := 6_5_patch
+FINISH_FROM := 6_6_balance
 PATCH_THREADS := 8
 PATCH_OPENROAD := openroad -no_init -no_splash -exit -threads $(PATCH_THREADS)
 $(OUT)/patch.hash: $(OUT)/6_4_eco.odb FORCE
 	@$(STAMP) $@ $< flow/setup.tcl flow/stage_figures.tcl flow/patch_common.tcl flow/eco_patch.tcl \
-	  flow/eco_patch_hold.tcl flow/route_patch.tcl $(CONSTRAINTS) $(FINAL_PARTITION_VIEWS) \
+	  flow/eco_patch_hold.tcl flow/route_patch.tcl flow/route_common.tcl $(CONSTRAINTS) $(FINAL_PARTITION_VIEWS) \
 	  --setting HOLD_MARGIN=$(HOLD_MARGIN) --setting ROUTING_LAYERS=$(ROUTING_LAYERS) \
 	  --setting CLOCK_LAYERS=$(CLOCK_LAYERS)
 
@@ -146,6 +159,16 @@ $(OUT)/6_5_patch.odb: $(OUT)/patch.hash
 
 $(OUT)/patch.hash $(OUT)/6_5_patch.odb: private HOLD_MARGIN := $(ECO_HOLD_MARGIN)
 $(OUT)/6_5_patch.odb: private override export THREADS = $(PATCH_THREADS)
+
+# The top's own tree balanced again on the patch's extraction, by threshold swaps alone
+$(OUT)/balance.hash: $(OUT)/6_5_patch.odb FORCE
+	@$(STAMP) $@ $< flow/setup.tcl flow/stage_figures.tcl flow/clock_balance.tcl flow/clock_rebalance.tcl flow/route_common.tcl \
+	  $(CONSTRAINTS) $(FINAL_PARTITION_VIEWS) \
+	  --setting ROUTING_LAYERS=$(ROUTING_LAYERS) --setting CLOCK_LAYERS=$(CLOCK_LAYERS)
+
+$(OUT)/6_6_balance.odb: $(OUT)/balance.hash
+	$(PATCH_OPENROAD) -log $(OUT)/logs/6_6_balance.log flow/clock_rebalance.tcl
+$(OUT)/6_6_balance.odb: private override export THREADS = $(PATCH_THREADS)
 else
 FINISH_FROM := 6_4_eco
 endif
