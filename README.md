@@ -32,16 +32,19 @@ flat clock report reads a tap spread of 8.2 ps and an insertion delay of 583.3 p
 20 ps later than the ECO stage's balance allowed for. The top's hold buffers take 10.90% of its
 cell area.
 
-A top with the stronger grid (M5 straps of 0.216 um at 5.4 um, an M8 and M9 mesh at 10 um,
-four-row stacks), the H-tree's wider rule from its tree stage on, and the clock balance run again
-after the patch is on branch `top-grid` (commit `ee63ce2`). Its global route met timing (setup
-+10.0 ps, hold at FF +3.0 ps), and its route repair left no violation. Its ECO route had stopped on
-DRT-1231 (a pin without an access point) in six sessions. Each stop, there and in the earlier
-builds, was at a wire of the first route that ends on its own pin exactly at a line of the
-router's grid, where a later worker's edge takes the pin in without its access points; the ECO
-and patch routes now free such nets before they route (46 at the top), and the ECO route then
-ended clean in one session (setup -4.8 ps, hold +4.9 ps before the patch; runs/top_route.rst). Bounded sink groups in the tree builder, tried for the clock-pin
-slew, lost setup and hold at the global route and are not used (runs/top_route.rst).
+The flow now builds the top with a stronger grid (M5 straps of 0.216 um at 5.4 um, an M8 and M9
+mesh at 10 um, four-row stacks), the H-tree's wider rule from its tree stage on, and the clock
+balance run again after the patch (merge commit `619f436`). On its build, the global route met
+timing (setup +10.0 ps, hold at FF +3.0 ps) and the route repair left no violation. The ECO route
+had stopped on DRT-1231 (a pin without an access point) in six sessions. Each stop, there and in
+the earlier builds, was at a wire of the first route that ends on its own pin exactly at a line of
+the router's grid, where a later worker's edge takes the pin in without its access points. The
+ECO, patch and balance routes now free such nets before they route (46 at the top), and the ECO
+route then ended clean in one session (setup -4.8 ps, hold +4.9 ps), as did the patch's (setup
+-1.4 ps, hold +6.4 ps, 36 slew misses; runs/top_route.rst). This build has not yet had a full
+sign-off run; the full run above is of the commit `698feaa` build. Bounded sink groups in the tree
+builder, tried for the clock-pin slew, lost setup and hold at the global route and are not used
+(runs/top_route.rst).
 RTL freeze was declared at commit `0413362` (see below).
 
 ## Targets and results
