@@ -658,6 +658,26 @@ reports' own lines, the cause and the fix.
      - 
      - 0 violations
      - 10,011.0
+   * - Top on the stronger grid, patch stage (top_route.rst)
+     - ``433211e``
+     - nrm_top
+     - patch route clean in one session; 36 slew misses
+     - -1.4
+     - -4.0
+     - +6.4
+     - 
+     - 0 violations
+     - 
+   * - Top on the stronger grid, balance after the patch (top_route.rst)
+     - ``5d8f18f``, ``e1eadf6``
+     - nrm_top
+     - first run: fault in the router's callback; second: repair +0.2 ps, 6 nets left without wires; third: route of those nets, running at landing
+     - +0.2
+     - 0.0
+     - +6.4
+     - 
+     - 
+     - 10,023.5
 
 Records
 -------
