@@ -669,7 +669,7 @@ reports' own lines, the cause and the fix.
      - 0 violations
      - 
    * - Top on the stronger grid, balance after the patch (top_route.rst)
-     - ``5d8f18f``, ``e1eadf6``
+     - ``ee63ce2`` to ``e1eadf6``
      - nrm_top
      - first run: fault in the router's callback; second: repair +0.2 ps, 6 nets left without wires; third: route of those nets, running at landing
      - +0.2
