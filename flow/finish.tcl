@@ -95,4 +95,9 @@ write_spef $out/6_final.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $out/6_final.spef
 }
+# The port budgets count from the register nearest the mean clock arrival, which the constraints
+# pick when they are read, so they are read again on the extracted clock. Read only before the
+# parasitics, the top-grid build's final report read hold at FF -10.7 ps at its input ports, where
+# the constraints read afterwards give +6.4 ps.
+read_constraints constraints/$level.func.sdc
 report_stage_figures 6_final
