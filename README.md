@@ -65,9 +65,9 @@ RTL freeze was declared at commit `0413362` (see below).
 | Channels between partitions | at most 10 um | 9.91 to 9.96 um | `make check-metrics` on the placed top |
 | Cells, all levels | about 110,000 | about 165,000 (missed) | runs/trial_synthesis.rst |
 | Utilization of the partitions | 56% | floorplan 55.3% lane, 55.3% search; routed lane 62.5%, routed search 58.2% (missed) | runs/search_floorplan.rst, runs/lane_signoff.rst |
-| Tap arrival spread at SS | at most 20 ps | 8.2 ps, flat, on the patched top's final database of the commit `698feaa` build (top and partitions extracted); 4.7 ps after the ECO stage | runs/top_route.rst, `make clock-report` |
-| Insertion delay, skew | at most 595 ps, 100 ps | 583.3 ps and 100.8 ps (skew missed), same run; the H-tree routed wider in the patch stage brings the partitions' registers about 20 ps later. After the ECO stage's balance: 565.2 ps and 83.0 ps | runs/top_route.rst, `make clock-report` |
-| Hold buffers | under 10% of cell area | 9.71% (lane, routed), 2.43% (search, routed), 10.90% (top, final database of the commit `698feaa` build; missed) | `make check-metrics`, runs/lane_signoff.rst, runs/search_signoff.rst, runs/top_route.rst |
+| Tap arrival spread at SS | at most 20 ps | 12.3 ps, flat, on the final database of the merged flow's build (commits `e1eadf6` and `619f436`, top and partitions extracted); 8.2 ps on the commit `698feaa` build | runs/top_route.rst, `make clock-report` |
+| Insertion delay, skew | at most 595 ps, 100 ps | 555.1 ps and 83.5 ps, same run (met; the balance after the patch keeps the top's registers at 471.6 to 555.1 ps). On the commit `698feaa` build, without that balance: 583.3 ps and 100.8 ps (skew missed) | runs/top_route.rst, `make clock-report` |
+| Hold buffers | under 10% of cell area | 9.71% (lane, routed), 2.43% (search, routed), 10.75% (top, final database of the merged flow's build; missed), 10.90% (top, commit `698feaa` build; missed) | `make check-metrics`, runs/lane_signoff.rst, runs/search_signoff.rst, runs/top_route.rst |
 | SLVT share | at most 35% of cells | 0.8% (lane, routed), 3.88% (top, final database) | runs/lane_signoff.rst, runs/top_route.rst |
 | Flat timing, SS and FF, both modes | met | setup met; hold +0.6 ps at SS in both modes, -1.6 ps at FF in both modes at one boundary path (missed), from every level's final views (commit `698feaa` build of the top) | runs/flat_timing.rst, `make flat-timing` |
 | Detailed route, top | no violation | 0 after the patch stage's route, in one session (commit `698feaa` build) | runs/top_route.rst |
