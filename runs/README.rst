@@ -671,13 +671,43 @@ reports' own lines, the cause and the fix.
    * - Top on the stronger grid, balance after the patch (top_route.rst)
      - ``ee63ce2`` to ``e1eadf6``
      - nrm_top
-     - first run: fault in the router's callback; second: repair +0.2 ps, 6 nets left without wires; third: route of those nets, running at landing
+     - first run: fault in the router's callback; second: repair +0.2 ps, 6 nets left without wires; third: those nets routed again, clean
      - +0.2
      - 0.0
      - +6.4
      - 
      - 
      - 10,023.5
+   * - Merged flow's top, finish and views (top_route.rst)
+     - ``e1eadf6``
+     - nrm_top
+     - final database, GDS and views; the stage's own hold figure read before its constraints were read again (fixed in ``bab6031``)
+     - +0.3
+     - 0.0
+     - +6.4
+     - 
+     - 0 violations
+     - 10,023.5
+   * - Merged flow's top: clock report, check-metrics, ``make ir-report``, flat timing (top_route.rst)
+     - ``e1eadf6``
+     - all
+     - skew 83.5 ps, tap spread 12.3 ps (met); hold buffers 10.75% (missed); IR 1.338% VDD (met), 2.315% VSS (missed); flat hold at FF +1.1 ps (met)
+     - +0.3 (flat)
+     - 0.0
+     - +1.1 (flat)
+     - 
+     - 
+     - 10,023.5
+   * - Merged flow's top, ``signoff run --only ir,slack,electrical,clocks`` (top_route.rst)
+     - ``e1eadf6``
+     - nrm_top
+     - SIGNOFF PARTIAL: slack passes (30 items); electrical open (28 slews at SS)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records
 -------
