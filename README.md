@@ -69,7 +69,7 @@ RTL freeze was declared at commit `0413362` (see below).
 | Insertion delay, skew | at most 595 ps, 100 ps | 555.1 ps and 83.5 ps, same run (met; the balance after the patch keeps the top's registers at 471.6 to 555.1 ps). On the commit `698feaa` build, without that balance: 583.3 ps and 100.8 ps (skew missed) | runs/top_route.rst, `make clock-report` |
 | Hold buffers | under 10% of cell area | 9.71% (lane, routed), 2.43% (search, routed), 10.75% (top, final database of the merged flow's build; missed), 10.90% (top, commit `698feaa` build; missed) | `make check-metrics`, runs/lane_signoff.rst, runs/search_signoff.rst, runs/top_route.rst |
 | SLVT share | at most 35% of cells | 0.8% (lane, routed), 3.88% (top, final database) | runs/lane_signoff.rst, runs/top_route.rst |
-| Flat timing, SS and FF, both modes | met | merged flow's build of the top: func setup +0.3 ps, hold +9.2 ps at SS and +1.1 ps at FF, shift hold +14.1 ps at SS (met; shift at FF not yet read). Commit `698feaa` build: hold -1.6 ps at FF in both modes at one boundary path (missed) | runs/top_route.rst, runs/flat_timing.rst, `make flat-timing` |
+| Flat timing, SS and FF, both modes | met | merged flow's build of the top: func setup +0.3 ps, hold +9.2 ps at SS and +1.1 ps at FF, shift hold +14.1 ps at SS and +2.9 ps at FF (met). Commit `698feaa` build: hold -1.6 ps at FF in both modes at one boundary path (missed) | runs/top_route.rst, runs/flat_timing.rst, `make flat-timing` |
 | Detailed route, top | no violation | 0 after the patch stage's route, in one session (commit `698feaa` build) | runs/top_route.rst |
 | Setup and hold at SS and FF, `nrm_top` routed | met | sign-off slack passes in both modes at every corner (commit `698feaa` build); final extraction in the flow: setup +4.0 ps, hold at FF +3.5 ps | runs/top_route.rst, `signoff run` |
 | Static IR drop, top | at most 1.4% | `make ir-report` (stands in for sign-off's `tool:` row) on the merged flow's build with the stronger grid: 1.338% on VDD (met), 2.315% on VSS (missed), worst at a top cell in the west strip; 5.47% and 7.85% on the commit `698feaa` build (estimates, SRAM power). Sign-off's check reads 12.87% and 12.51% on that build with each partition's current at its straps' centres | runs/top_route.rst, `make ir-report`, `signoff run` |
@@ -125,8 +125,8 @@ Misses stand in signoff/pending with their figures. The main ones are the top le
 merge's receive and item buffers), the routed partitions' utilization, and the routed top's
 misses: clock slews on its own tree, slews at SS, an IR drop on `VSS` of 2.315% on the merged
 flow's build (our own check; 1.338% on `VDD` meets the 1.4%), and hold buffers over 10% (10.75%).
-On that build the flat clock report meets its limits, and so does flat timing where read (shift
-at FF not yet), but the build has no full sign-off run yet. The tree builder's long groups in the narrow channels give the clock slews, and
+On that build the flat clock report meets its limits, and so does flat timing in both modes
+at SS and FF, but the build has no full sign-off run yet. The tree builder's long groups in the narrow channels give the clock slews, and
 bounding the groups broke hold between neighbouring rows, so that fix is still open. Sign-off's
 IR check puts a hardened partition's current at the centre of each of its supply pin shapes and
 reads 12.87% on the commit `698feaa` build. This is a limit of the command, so the row starts with
