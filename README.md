@@ -74,8 +74,8 @@ RTL freeze was declared at commit `0413362` (see below).
 | Setup and hold at SS and FF, `nrm_top` routed | met | sign-off slack passes in both modes at every corner (commit `698feaa` build); final extraction in the flow: setup +4.0 ps, hold at FF +3.5 ps | runs/top_route.rst, `signoff run` |
 | Static IR drop, top | at most 1.4% | `make ir-report` (stands in for sign-off's `tool:` row) on the merged flow's build with the stronger grid: 1.338% on VDD (met), 2.315% on VSS (missed), worst at a top cell in the west strip; 5.47% and 7.85% on the commit `698feaa` build (estimates, SRAM power). Sign-off's check reads 12.87% and 12.51% on that build with each partition's current at its straps' centres | runs/top_route.rst, `make ir-report`, `signoff run` |
 | DRC, top | no marker | passes in the full sign-off run of the commit `698feaa` build (222 of 1,110 windows); the earlier build's 42 M6.W.3 and M7.W.3 markers on the H-tree's wires are gone | runs/top_route.rst, `signoff run` |
-| Slew at SS, top | Liberty's limits | 7 pins over, worst 0.336 ns (missed); 260 pins, worst 0.532 ns, before the patch stage | runs/top_route.rst, `signoff run` |
-| Clock slew at TT, top | at most 60 ps | 422 of 12,517 clock pins over, worst 210.3 ps, on the top's own tree (missed) | runs/top_route.rst, `signoff run` |
+| Slew at SS, top | Liberty's limits | merged flow's build: 28 pins over, worst 0.406 ns (missed; 32 drivers without a larger size). Commit `698feaa` build: 7 pins over, worst 0.336 ns | runs/top_route.rst, `signoff run` |
+| Clock slew at TT, top | at most 60 ps | merged flow's build: 445 of 12,517 clock pins over, worst 180.3 ps; commit `698feaa` build: 422 over, worst 210.3 ps; on the top's own tree (missed) | runs/top_route.rst, `signoff run` |
 
 Figures resting on the SRAMs' timing or power are estimates, because the SRAMs have a typical view
 only and carry a 10% derate.
