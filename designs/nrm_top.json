@@ -59,7 +59,10 @@
       "+test=steps +transfer=counter +seed=7",
       "+test=ring +seed=6",
       "+test=overlap",
-      "+test=gather"
+      "+test=gather",
+      "+test=tails",
+      "+test=reset_mode +seed=8",
+      "+test=reset_read +seed=9"
     ]
   },
   "spec": "doc/spec.rst",

@@ -7,8 +7,10 @@ module counter_port (
   input  logic [31:0] count0,
   input  logic [31:0] count1,
   input  logic [31:0] latency,
+  input  logic        counters_in_reset,
   output logic        cnt_ack,
-  output logic [31:0] cnt_data
+  output logic [31:0] cnt_data,
+  output logic        cnt_fault
 );
 
   logic request_seen;
@@ -29,11 +31,15 @@ module counter_port (
   end
 
   // No core reset here: the acknowledge follows the request alone, and the snapshot is held
-  // while the request is up, so that a reset cannot tear a value that the ring is taking.
+  // while the request is up, so that a reset cannot tear a value that the ring is taking. The ring
+  // node sees a core reset some ring_clk cycles after the counters clear, so the snapshot carries
+  // whether the counters were in reset when it was taken, and the node answers such a read with a
+  // fault.
   always_ff @(posedge clk) begin
     cnt_ack <= request_seen;
     if (request_seen && !cnt_ack) begin
       cnt_data <= selected;
+      cnt_fault <= counters_in_reset;
     end
   end
 

@@ -281,6 +281,7 @@ module nrm_lane #(
   logic [1:0]  cnt_sel;
   logic        cnt_ack;
   logic [31:0] cnt_data;
+  logic        cnt_fault;
 
   counter_port u_counter_port (
     .clk      (clk),
@@ -289,8 +290,10 @@ module nrm_lane #(
     .count0   (rows_read),
     .count1   (pieces_sent),
     .latency  (rows_written),
+    .counters_in_reset (!core_rst_n),
     .cnt_ack  (cnt_ack),
-    .cnt_data (cnt_data)
+    .cnt_data (cnt_data),
+    .cnt_fault (cnt_fault)
   );
 
   ring_node u_ring_node (
@@ -306,10 +309,12 @@ module nrm_lane #(
     .mode_req      (),
     .mode_shadow   (),
     .mode_ack      (1'b0),
+    .mode_stale    (),
     .cnt_req       (cnt_req),
     .cnt_sel       (cnt_sel),
     .cnt_ack       (cnt_ack),
     .cnt_data      (cnt_data),
+    .cnt_fault     (cnt_fault),
     .status_extra  ()
   );
 

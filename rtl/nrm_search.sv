@@ -193,6 +193,8 @@ module nrm_search (
   logic         list_start;
   logic         emit_offsets;
   logic         copy_go;
+  logic         section_known;
+  logic [27:0]  section_length;
   logic [8:0]   run_tag;
   logic [8:0]   child_tag;
   logic         walk_last;
@@ -223,6 +225,8 @@ module nrm_search (
     .list_start           (list_start),
     .emit_offsets         (emit_offsets),
     .copy_go              (copy_go),
+    .section_known        (section_known),
+    .section_length       (section_length),
     .run_tag              (run_tag),
     .child_tag            (child_tag),
     .walk_last            (walk_last),
@@ -362,6 +366,8 @@ module nrm_search (
     .pair_row       (pair_row),
     .shared_row     (row_arrived && row_number != 2'd2),
     .port_free      (!offsets_reading),
+    .section_known  (section_known),
+    .section_length (section_length),
     .read_enable    (copy_read),
     .read_row       (copy_row),
     .request_valid  (copy_valid),
@@ -430,6 +436,7 @@ module nrm_search (
   logic [1:0]  cnt_sel;
   logic        cnt_ack;
   logic [31:0] cnt_data;
+  logic        cnt_fault;
 
   counter_port u_counter_port (
     .clk      (clk),
@@ -438,8 +445,10 @@ module nrm_search (
     .count0   (chunks_taken),
     .count1   (requests_issued),
     .latency  (32'(lookup_latency)),
+    .counters_in_reset (!core_rst_n),
     .cnt_ack  (cnt_ack),
-    .cnt_data (cnt_data)
+    .cnt_data (cnt_data),
+    .cnt_fault (cnt_fault)
   );
 
   ring_node u_ring_node (
@@ -455,10 +464,12 @@ module nrm_search (
     .mode_req      (),
     .mode_shadow   (),
     .mode_ack      (1'b0),
+    .mode_stale    (),
     .cnt_req       (cnt_req),
     .cnt_sel       (cnt_sel),
     .cnt_ack       (cnt_ack),
     .cnt_data      (cnt_data),
+    .cnt_fault     (cnt_fault),
     .status_extra  ()
   );
 

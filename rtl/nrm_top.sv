@@ -138,6 +138,7 @@ module nrm_top (
     .rst_n          (control_rst_n),
     .ring_rst_n     (control_ring_rst_n),
     .sync_rst_n     (sync_rst_n),
+    .ring_rst_pin_n (ring_rst_n),
     .core_in_reset  (core_in_reset),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),

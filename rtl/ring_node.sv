@@ -17,10 +17,12 @@ module ring_node (
   output logic        mode_req,
   output logic [31:0] mode_shadow,
   input  logic        mode_ack,
+  output logic        mode_stale,
   output logic        cnt_req,
   output logic [1:0]  cnt_sel,
   input  logic        cnt_ack,
   input  logic [31:0] cnt_data,
+  input  logic        cnt_fault,
   output logic [1:0]  status_extra
 );
 
@@ -75,6 +77,7 @@ module ring_node (
   logic        mode_write;
   logic        mode_start;
   logic        mode_busy;
+  logic        shadow_current;
 
   assign mode_write = has_mode && accept_frame && for_this_node && frame_write
                       && frame_address == 4'd2;
@@ -101,10 +104,10 @@ module ring_node (
   always_comb begin
     next_valid = 1'b0;
     next_data = in_data;
-    if (reply_snapshot) begin
+    if (reply_snapshot && !cnt_fault) begin
       next_valid = 1'b1;
       next_data = {1'b0, 1'b1, 1'b0, node_id, hold_address, cnt_data};
-    end else if (reply_fault) begin
+    end else if (reply_snapshot || reply_fault) begin
       next_valid = 1'b1;
       next_data = {1'b1, 1'b1, 1'b0, node_id, hold_address, 32'd0};
     end else if (accept_frame && !for_this_node) begin
@@ -167,6 +170,8 @@ module ring_node (
       mode_value <= has_mode ? ModeDefault : 32'd0;
       mode_pending <= has_mode;
       mode_req <= 1'b0;
+      mode_stale <= 1'b1;
+      shadow_current <= 1'b0;
       core_reset_before <= 1'b0;
     end else begin
       core_reset_before <= core_reset_seen;
@@ -185,6 +190,20 @@ module ring_node (
         mode_req <= 1'b1;
       end else if (mode_ack_seen) begin
         mode_req <= 1'b0;
+      end
+
+      // The core may hold a value other than MODE after a write, or after the ring's reset, until
+      // the node sees the acknowledge of a transfer that started after it. A core reset does not
+      // change MODE, so it leaves both flags as they are.
+      if (mode_write) begin
+        shadow_current <= 1'b0;
+      end else if (mode_start) begin
+        shadow_current <= 1'b1;
+      end
+      if (mode_write) begin
+        mode_stale <= has_mode;
+      end else if (mode_req && mode_ack_seen && shadow_current) begin
+        mode_stale <= 1'b0;
       end
     end
   end

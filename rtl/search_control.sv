@@ -19,6 +19,8 @@ module search_control (
   output logic         list_start,
   output logic         emit_offsets,
   output logic         copy_go,
+  output logic         section_known,
+  output logic [27:0]  section_length,
   output logic [8:0]   run_tag,
   output logic [8:0]   child_tag,
   input  logic         walk_last,
@@ -79,6 +81,10 @@ module search_control (
   assign last_word_seen = scanning && word_valid && word_last;
   assign child_bytes = 36'(word_total) << head_width;
   assign child_words = 9'((section_bytes[13:0] + 14'd31) >> 5);
+
+  // The second pass ends once it has taken the child section's bytes
+  assign section_known = last_word_seen;
+  assign section_length = child_bytes[27:0];
 
   // Items
   logic ofs_ready;

@@ -2,7 +2,10 @@
 // rows, add up their byte sizes again for the destination byte of each, and issue the requests
 // for the data words that a list touches, four words a cycle with one to each lane. The first two
 // rows of the slice are taken from the first pass as it reads them, so this pass can start before
-// the first pass has finished; it reads further rows itself once the first pass is done.
+// the first pass has finished; it reads further rows itself once the first pass is done. The pass
+// ends once it has taken every byte of the child section, whose length the first pass gives with
+// its last offsets word: the lists after the last byte are empty, and the merge may complete the
+// chunk, free its bank and take the next one before this pass could reach them.
 
 module search_copy (
   input  logic         clk,
@@ -18,6 +21,8 @@ module search_copy (
   input  logic [511:0] pair_row,
   input  logic         shared_row,
   input  logic         port_free,
+  input  logic         section_known,
+  input  logic [27:0]  section_length,
   output logic         read_enable,
   output logic [7:0]   read_row,
   output logic [3:0]   request_valid,
@@ -57,9 +62,19 @@ module search_copy (
   logic [2:0]  position;
   logic [11:0] lists_left;
   logic        pop_row;
+  logic        length_known;
+  logic [27:0] length_bytes;
+  logic [27:0] taken_bytes;
+  logic        all_taken;
+  logic        lists_open;
+
+  // Every byte of the section taken, a cycle after the last list that carries one. In that cycle
+  // the pass may take one more list, which is empty, and read one more row; the chunk cannot
+  // complete before the requests of the list just taken have been answered.
+  assign lists_open = lists_left != 12'd0 && !all_taken;
 
   assign arrive = shared_row || own_read;
-  assign read_enable = go && port_free && shared_rows == 2'd2 && !own_read && !(current_valid && next_valid) && lists_left != 12'd0;
+  assign read_enable = go && port_free && shared_rows == 2'd2 && !own_read && !(current_valid && next_valid) && lists_open;
   assign read_row = next_row;
 
   // List fetch
@@ -74,7 +89,7 @@ module search_copy (
   assign source = row_source[0][position];
   assign size_less = row_less[0][position];
   assign empty = row_empty[0][position];
-  assign list_ready = current_valid && lists_left != 12'd0;
+  assign list_ready = current_valid && lists_open;
   assign take = list_ready && accept;
   assign pop_row = take && position == 3'd7;
 
@@ -88,6 +103,10 @@ module search_copy (
       position <= 3'd0;
       lists_left <= 12'd0;
       destination <= 14'd0;
+      length_known <= 1'b0;
+      length_bytes <= 28'd0;
+      taken_bytes <= 28'd0;
+      all_taken <= 1'b0;
     end else if (start) begin
       current_valid <= 1'b0;
       next_valid <= 1'b0;
@@ -97,7 +116,15 @@ module search_copy (
       position <= first_list[2:0];
       lists_left <= length;
       destination <= 14'd0;
+      length_known <= 1'b0;
+      taken_bytes <= 28'd0;
+      all_taken <= 1'b0;
     end else begin
+      if (section_known) begin
+        length_known <= 1'b1;
+        length_bytes <= section_length;
+      end
+      all_taken <= length_known && taken_bytes == length_bytes;
       own_read <= read_enable;
       if (read_enable) begin
         next_row <= next_row + 8'd1;
@@ -109,6 +136,9 @@ module search_copy (
         position <= position + 3'd1;
         lists_left <= lists_left - 12'd1;
         destination <= destination + size_less[13:0] + 14'd1;
+        if (!empty) begin
+          taken_bytes <= taken_bytes + 28'(size_less) + 28'd1;
+        end
       end
       if (pop_row) begin
         current_valid <= next_valid || arrive;
@@ -230,6 +260,6 @@ module search_copy (
     end
   end
 
-  assign done = lists_left == 12'd0 && !list_valid;
+  assign done = !lists_open && !list_valid;
 
 endmodule

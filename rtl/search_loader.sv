@@ -317,4 +317,12 @@ module search_loader (
     end
   end
 
+  // A descriptor arrives only once the chunk that used its bank has left the block, and the search
+  // partition pops a chunk before the merge can complete it, so one queue entry is free
+  always_ff @(posedge clk) begin
+    if (rst_n && descriptor) begin
+      assert (queue_valid != 2'b11);
+    end
+  end
+
 endmodule

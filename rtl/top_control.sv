@@ -7,6 +7,7 @@ module top_control (
   input  logic        rst_n,
   input  logic        ring_rst_n,
   input  logic        sync_rst_n,
+  input  logic        ring_rst_pin_n,
   input  logic        core_in_reset,
 
   input  logic        ring_in_valid,
@@ -44,10 +45,12 @@ module top_control (
   logic        mode_req;
   logic [31:0] mode_shadow;
   logic        mode_ack;
+  logic        mode_stale;
   logic        cnt_req;
   logic [1:0]  cnt_sel;
   logic        cnt_ack;
   logic [31:0] cnt_data;
+  logic        cnt_fault;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [1:0]  status_extra;
   logic [31:0] mode;
@@ -66,10 +69,12 @@ module top_control (
     .mode_req      (mode_req),
     .mode_shadow   (mode_shadow),
     .mode_ack      (mode_ack),
+    .mode_stale    (mode_stale),
     .cnt_req       (cnt_req),
     .cnt_sel       (cnt_sel),
     .cnt_ack       (cnt_ack),
     .cnt_data      (cnt_data),
+    .cnt_fault     (cnt_fault),
     .status_extra  (status_extra)
   );
 
@@ -77,8 +82,10 @@ module top_control (
   mode_capture u_mode (
     .clk         (clk),
     .rst_n       (sync_rst_n),
+    .ring_rst_n  (ring_rst_pin_n),
     .mode_req    (mode_req),
     .mode_shadow (mode_shadow),
+    .mode_stale  (mode_stale),
     .mode_ack    (mode_ack),
     .mode        (mode),
     .mode_valid  (mode_valid)
@@ -182,8 +189,10 @@ module top_control (
     .count0   (chunks),
     .count1   (beats),
     .latency  (latency),
+    .counters_in_reset (!reset_n),
     .cnt_ack  (cnt_ack),
-    .cnt_data (cnt_data)
+    .cnt_data (cnt_data),
+    .cnt_fault (cnt_fault)
   );
 
 endmodule

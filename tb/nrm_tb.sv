@@ -89,6 +89,7 @@ module nrm_tb;
   string case_name = "";
   string verdict = "";
   longint cycle = 0;
+  realtime clk_edge_time = 0.0;
 
   // Edges after the fall of a reset from which the outputs must be low. The power-up reset starts
   // from an unknown state and gets more, so that no output is judged before the reset has acted.
@@ -154,6 +155,13 @@ module nrm_tb;
   bit random_tlast = 1'b0;
   int beats_accepted = 0;
 
+  // Header timing. The next header is presented so that it can move on cycle header_not_before
+  // or later, and, with header_after_ready at 0 or more, that many cycles after the edge where
+  // s_axis_tready was first seen high after a core reset.
+  longint header_not_before = 0;
+  int header_after_ready = -1;
+  longint ingress_ready_cycle = -1;
+
   // Egress ready
   int ready_mode = ReadyAlways;
   int ready_percent = 70;
@@ -166,6 +174,8 @@ module nrm_tb;
   int rst_high_edges = 0;
   int tready_limit = 25;
   bit first_cycle_transfer = 1'b0;
+  realtime core_ready_time = 0.0;
+  bit ring_reset_overlap = 1'b0;
   int reset_epoch = 0;
   bit prev_waiting = 1'b0;
   logic [255:0] prev_data;
@@ -195,6 +205,8 @@ module nrm_tb;
   bit ring_lost = 1'b0;
   logic [41:0] ring_reply;
   longint ring_sent_edge = 0;
+  realtime ring_sample_time = 0.0;
+  realtime ring_edge_time = 0.0;
   longint ring_reply_edge = 0;
   realtime ring_reply_time = 0.0;
   int ring_low_edges = 0;
@@ -218,6 +230,7 @@ module nrm_tb;
   logic [31:0] agent_value;
   int agent_node;
   int agent_address;
+  longint agent_at_edge = 0;
   logic [41:0] step_reply;
   int step_cycles;
   bit step_returned;
@@ -425,6 +438,12 @@ module nrm_tb;
       end
     endtask
 
+    static function automatic bit header_allowed();
+      if (cycle + 1 < header_not_before) return 1'b0;
+      if (header_after_ready <= 0) return 1'b1;
+      return ingress_ready_cycle >= 0 && cycle + 1 >= ingress_ready_cycle + header_after_ready;
+    endfunction
+
     // --------------------------------------------------------------------------------------------
     // Egress monitor
 
@@ -575,6 +594,8 @@ module nrm_tb;
       rst_low_edges = 0;
       rst_high_edges = 0;
       core_reset_floor = mode_floor();
+      core_ready_time = Never;
+      ring_reset_overlap = 1'b0;
       pending.delete();
       match_seq = -1;
       prev_waiting = 1'b0;
@@ -861,17 +882,23 @@ module nrm_tb;
       $display("INFO %s: %0d chunks, %0d beats, %0d gather requests", what, count_chunks, count_beats, requests);
     endtask
 
-    // A counter read while the counter moves. The core takes the snapshot when it sees the request,
-    // and its acknowledge then needs two ring_clk edges of synchronizer before the node's reply
-    // register takes the snapshot, so we require a value that the counter held more than two ring
-    // cycles before that register. After the node the reply passes the input and node registers of
-    // every later partition and the top's output register. Node 0's output beats are exact, and a
-    // lane cannot have written more rows than the bench has sent it.
+    // Latest time at which the core can have taken the snapshot of the counter read that returned
+    // last. The core takes the snapshot when it sees the request, and its acknowledge then needs two
+    // ring_clk edges of synchronizer before the node's reply register takes the snapshot, so we
+    // allow more than two ring cycles before that register. After the node the reply passes the
+    // input and node registers of every later partition and the top's output register.
+    static function automatic realtime snapshot_latest(input int node);
+      int registers;
+      registers = (node == 0) ? 11 : 2 * (5 - node) + 1;
+      return ring_reply_time - (registers + 3) * ring_period;
+    endfunction
+
+    // A counter read while the counter moves. Node 0's output beats are exact, and a lane cannot
+    // have written more rows than the bench has sent it.
     static task automatic fresh_read(input int node, input int address, inout realtime closest);
       logic [41:0] reply;
       int cycles;
       bit returned;
-      int registers;
       int value;
       realtime limit;
       realtime last_event;
@@ -881,8 +908,7 @@ module nrm_tb;
       if (!returned) fail({what, ": frame did not return"});
       check_reply(reply, 1'b0, node, address, cycles, what);
       if (reply[41]) fail({what, ": fault with the core running"});
-      registers = (node == 0) ? 11 : 2 * (5 - node) + 1;
-      limit = ring_reply_time - (registers + 3) * ring_period;
+      limit = snapshot_latest(node);
       value = int'(reply[31:0]);
       if (node == 0) begin
         if (value > beat_times.size())
@@ -1313,8 +1339,12 @@ module nrm_tb;
       mode_write(32'h5);
       #(10000.0 - 20 * ring_period);
       rst_n = 1'b1;
-      tready_limit = 25;
+
+      // The core leaves reset only once it holds the value written during the reset, which is
+      // transferred after rst_n rises and can take 12 more ring_clk cycles.
+      tready_limit = 25 + int'(12 * ring_period / clk_period);
       wait_core_ready();
+      tready_limit = 25;
       ring_expect(0, RegMode, 32'h5, "MODE after the long core reset");
       check_steps_mode(32'h5, "M3 long core reset");
     endtask
@@ -1394,7 +1424,9 @@ module nrm_tb;
         reset_at_minimum(kind);
         wait (agent_op == AgentIdle);
 
-        // a held snapshot, or a fault with data 0, or 0 read after the reset cleared the counter
+        // A held snapshot, or a fault with data 0. A read that meets the reset gets one of the two,
+        // so a 0 without a fault passes only as the cleared counter, taken once the core had left
+        // reset.
         if (step_returned) begin
           if (step_reply[39:32] != {1'b0, 3'(agent_node), 4'(agent_address)} || !step_reply[40])
             fail($sformatf("%s: frame returned as %011h", what, step_reply));
@@ -1402,8 +1434,9 @@ module nrm_tb;
           if (step_cycles > step_slowest) step_slowest = step_cycles;
           if (step_reply[41] && step_reply[31:0] != 0)
             fail($sformatf("%s: fault with data %08h", what, step_reply[31:0]));
-          if (step_reply[31:0] != snapshot && step_reply[31:0] != 0)
-            fail($sformatf("%s: read %08h, expected %08h or 0", what, step_reply[31:0], snapshot));
+          if (!step_reply[41] && step_reply[31:0] != snapshot &&
+              (step_reply[31:0] != 0 || core_ready_time >= snapshot_latest(agent_node)))
+            fail($sformatf("%s: read %08h without a fault, expected %08h", what, step_reply[31:0], snapshot));
           if (kind == 1 && (step_reply[41] || step_reply[31:0] != snapshot))
             fail($sformatf("%s: read %08h fault %0d with the core running", what, step_reply[31:0], step_reply[41]));
         end else if (kind == 0) begin
@@ -1619,6 +1652,205 @@ module nrm_tb;
       check_counters("gather");
     endtask
 
+    // --------------------------------------------------------------------------------------------
+    // Test: list views that end in empty lists
+
+    static task automatic wait_complete(input int seq, input int limit, input string what);
+      longint start;
+      start = cycle;
+      while (!(sends.size() > seq && sends[seq].done)) begin
+        @(posedge clk);
+        if (cycle - start > limit) begin
+          if (sends.size() > seq)
+            $display("ERROR chunk %0d (send %0d) has %0d output beats after %0d cycles", sends[seq].chunk, seq,
+                     sends[seq].out_beats, limit);
+          fail($sformatf("timeout in %s", what));
+        end
+      end
+    endtask
+
+    // Tails case: chunks 0 to 2 go back to back. Chunks 3 and 4 share 2,048 pairs and differ in
+    // slice length, and chunk 5 follows either of them.
+    static task automatic test_tails();
+      int seq;
+      load_case("tails");
+      ready_mode = ReadyAlways;
+
+      // Chunk 0 ends in 32 empty lists, so its last beat can leave while its second pass still
+      // reads them, and chunk 2 then waits for the index bank that chunk 0 holds.
+      for (int c = 0; c < 3; c++) send_queue.push_back(c);
+      wait_idle(5000, "three chunks back to back");
+      check_counters("three chunks back to back");
+
+      // the next list view's header a few cycles after the last beat of a long run of empty lists
+      for (int chunk = 3; chunk < 5; chunk++) begin
+        for (int delay = 4; delay <= 8; delay++) begin
+          string what;
+          what = $sformatf("chunk 5 sent %0d cycles after the last beat of chunk %0d", delay, chunk);
+          seq = sends.size();
+          send_queue.push_back(chunk);
+          wait_complete(seq, 10000, what);
+          header_not_before = sends[seq].last_out + delay;
+          send_queue.push_back(5);
+          wait_idle(10000, what);
+          if (sends[seq + 1].header_cycle != sends[seq].last_out + delay)
+            fail($sformatf("bench: %s, header moved %0d cycles after it", what,
+                           sends[seq + 1].header_cycle - sends[seq].last_out));
+          check_counters(what);
+        end
+      end
+    endtask
+
+    // --------------------------------------------------------------------------------------------
+    // Test: MODE after a core reset
+
+    // Output classes that a list view's output matched, as a bit mask
+    static task automatic expect_classes(input int seq, input int classes, input string what);
+      if (sends[seq].classes != classes)
+        fail($sformatf("%s: list view matched output classes %03b, expected %03b", what, sends[seq].classes, classes));
+    endtask
+
+    static task automatic test_reset_mode();
+      int seq;
+      load_case("reset_mode");
+      ready_mode = ReadyAlways;
+
+      // MODE written during a core reset alone, the header at 0 to 38 cycles after s_axis_tready
+      // rises. The core must leave reset holding the new value.
+      for (int delay = 0; delay <= 38; delay += 2) begin
+        string what;
+        what = $sformatf("MODE 5 written during a core reset, header %0d cycles after s_axis_tready", delay);
+        mode_write_settled(32'h6);
+        reset_epoch++;
+        rst_n = 1'b0;
+        repeat (12) @(posedge ring_clk);
+        mode_write(32'h5);
+        repeat (8) @(posedge ring_clk);
+        tready_limit = 25 + int'(12 * ring_period / clk_period);
+        header_after_ready = delay;
+        seq = sends.size();
+        send_queue.push_back(0);
+        rst_n = 1'b1;
+        wait_core_ready();
+        wait_idle(2000, what);
+        header_after_ready = -1;
+        tready_limit = 25;
+        if (sends.size() != seq + 1) fail({what, ": list view not sent"});
+        if (sends[seq].header_cycle != ingress_ready_cycle + delay)
+          fail($sformatf("bench: %s, header moved %0d cycles after it", what,
+                         sends[seq].header_cycle - ingress_ready_cycle));
+        expect_classes(seq, 3'b010, what);
+      end
+
+      // Both resets, the ring's falling 15 to 26 ns after the core's and rising after it. A list
+      // view waits at the ingress and must follow the reset value of MODE.
+      for (int longer = 0; longer < 2; longer++) begin
+        for (int step = 0; step < 16; step++) begin
+          realtime lag;
+          realtime ring_low;
+          realtime core_low;
+          int generation;
+          string what;
+          lag = 15.0 + 0.7 * step;
+          ring_low = longer ? 60.0 : 27.0;
+          core_low = 40 * clk_period;
+          what = $sformatf("ring_rst_n low from %0.1f to %0.1f ns into a core reset of %0.1f ns", lag,
+                           lag + ring_low, core_low);
+          wait_ring_ready();
+          mode_write_settled(32'h6);
+          @(posedge clk);
+          random_phase_small();
+          reset_epoch++;
+          mode_values.push_back(int'(ModeReset));
+          mode_commits.push_back(Never);
+          generation = mode_values.size() - 1;
+          tready_limit = int'((lag + ring_low - core_low) / clk_period) + 2 + 25 + int'(12 * ring_period / clk_period);
+          seq = sends.size();
+          rst_n = 1'b0;
+          send_queue.push_back(0);
+          #(lag);
+          ring_rst_n = 1'b0;
+          #(core_low - lag);
+          rst_n = 1'b1;
+          #(lag + ring_low - core_low);
+          ring_rst_n = 1'b1;
+          mode_commits[generation] = $realtime + 12 * ring_period + 8 * clk_period;
+          wait_core_ready();
+          wait_idle(2000, what);
+          tready_limit = 25;
+          if (sends.size() != seq + 1) fail({what, ": list view not sent"});
+          if (!first_cycle_transfer) fail({what, ": header not taken in the first cycle of s_axis_tready"});
+          expect_classes(seq, 3'b001, what);
+        end
+      end
+      wait_ring_ready();
+      check_counters("MODE after core resets");
+    endtask
+
+    // --------------------------------------------------------------------------------------------
+    // Test: counter read that meets a core reset
+
+    // The ring_clk edge, at least two ahead, on which to drive a frame so that the edge that samples
+    // it falls in the given third of a clk cycle
+    static task automatic pick_sample_edge(input int third, output longint sample_edge);
+      realtime sample;
+      real phase;
+      @(negedge ring_clk);
+      sample_edge = ring_edges + 2;
+      forever begin
+        sample = ring_edge_time + (sample_edge + 1 - ring_edges) * ring_period;
+        phase = (sample - clk_edge_time) / clk_period;
+        phase = phase - $floor(phase);
+        if (int'($floor(phase * 3.0)) == third) break;
+        sample_edge++;
+      end
+    endtask
+
+    static task automatic test_reset_read();
+      int snapshots;
+      int faults;
+      load_case("reset_read");
+      ready_mode = ReadyAlways;
+      snapshots = 0;
+      faults = 0;
+
+      // rst_n falls 40 to 69.75 clk cycles after the edge that samples a read of lane 3's rows
+      // written, in quarter cycles, with the sampling edge in each third of a clk cycle
+      for (int step = 0; step < 120; step++) begin
+        for (int third = 0; third < 3; third++) begin
+          int expected;
+          realtime delay;
+          string what;
+          if (count_rows[3] == 0) send_one(0, "rows for lane 3");
+          expected = count_rows[3];
+          delay = (160 + step) * clk_period / 4.0;
+          what = $sformatf("core reset %0.2f clk cycles after a read of node 5 LATENCY is sampled, phase %0d",
+                           delay / clk_period, third);
+          pick_sample_edge(third, agent_at_edge);
+          agent_node = 5;
+          agent_address = RegLatency;
+          agent_op = AgentCounterRead;
+          wait (ring_busy);
+          wait (!ring_req);
+          agent_at_edge = 0;
+          #(ring_sample_time + delay - $realtime);
+          core_reset(core_minimum());
+          wait (agent_op == AgentIdle);
+          if (!step_returned) fail({what, ": read did not return"});
+          check_reply(step_reply, 1'b0, 5, RegLatency, step_cycles, what);
+          if (!step_reply[41] && step_reply[31:0] != expected)
+            fail($sformatf("%s: read %08h without a fault, expected the snapshot %08h", what, step_reply[31:0],
+                           expected));
+          if (step_reply[41]) faults++;
+          else snapshots++;
+          wait_core_ready();
+          ring_expect(5, RegLatency, 0, {what, ", read after the reset"});
+        end
+      end
+      $display("INFO %0d reads returned the snapshot and %0d a fault", snapshots, faults);
+      if (snapshots == 0 || faults == 0) fail("bench: the resets did not cover both replies");
+    endtask
+
   endclass
 
   // Clocks
@@ -1659,16 +1891,21 @@ module nrm_tb;
     $asserton;
   end
 
-  always @(posedge clk) cycle <= cycle + 1;
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    clk_edge_time = $realtime;
+  end
 
   always @(posedge clk) begin
     if (!rst_n) begin
       s_axis_tvalid <= 1'b0;
       driver_chunk = -1;
+      ingress_ready_cycle = -1;
     end else begin
+      if (ingress_ready_cycle < 0 && s_axis_tready) ingress_ready_cycle = cycle;
       if (s_axis_tvalid && s_axis_tready) Bench::beat_taken();
       if (!s_axis_tvalid || s_axis_tready) begin
-        if (driver_chunk < 0 && send_queue.size() > 0) begin
+        if (driver_chunk < 0 && send_queue.size() > 0 && Bench::header_allowed()) begin
           driver_chunk = send_queue.pop_front();
           driver_beat = 0;
           driver_gap = int'(in_mem[Bench::in_start(driver_chunk)][263:256]);
@@ -1704,6 +1941,7 @@ module nrm_tb;
   always @(posedge clk) begin
     if (!rst_n) begin
       if (!core_in_reset || rst_high_edges != 0) Bench::core_reset_seen();
+      if (!ring_rst_n) ring_reset_overlap = 1'b1;
       rst_low_edges++;
       if (rst_low_edges >= settle_edges && s_axis_tready)
         Bench::fail("s_axis_tready high more than 3 cycles into a core reset");
@@ -1715,6 +1953,10 @@ module nrm_tb;
       if (s_axis_tready) begin
         core_in_reset = 1'b0;
         first_cycle_transfer = s_axis_tvalid;
+        core_ready_time = $realtime;
+        if (ring_reset_overlap && !ring_rst_n)
+          Bench::fail($sformatf("s_axis_tready rose %0d cycles after rst_n with ring_rst_n still low",
+                                rst_high_edges));
         core_reset_until = $realtime + 8 * ring_period + 8 * clk_period;
         if (rst_high_edges > tready_limit)
           Bench::fail($sformatf("s_axis_tready rose %0d cycles after rst_n, limit %0d", rst_high_edges, tready_limit));
@@ -1739,6 +1981,7 @@ module nrm_tb;
 
   always @(posedge ring_clk) begin
     ring_edges = ring_edges + 1;
+    ring_edge_time = $realtime;
     if (!ring_rst_n) begin
       ring_low_edges++;
       ring_high_edges = 0;
@@ -1784,6 +2027,7 @@ module nrm_tb;
     if (ring_req && ring_edges >= ring_req_at) begin
       ring_in_valid <= 1'b1;
       ring_in_data <= ring_req_frame;
+      ring_sample_time = $realtime + ring_period;
       ring_req = 1'b0;
       ring_sent_edge = ring_edges + 1;
       ring_wait = ring_req_expect;
@@ -1812,7 +2056,8 @@ module nrm_tb;
     case (agent_op)
       AgentModeWrite: Bench::mode_write(agent_value);
       AgentCounterRead:
-        Bench::ring_access(1'b0, agent_node, agent_address, 32'h0, 0, 1'b1, 64, step_reply, step_cycles, step_returned);
+        Bench::ring_access(1'b0, agent_node, agent_address, 32'h0, agent_at_edge, 1'b1, 64, step_reply, step_cycles,
+                           step_returned);
       default: Bench::ring_reset(Bench::ring_minimum());
     endcase
     agent_op = AgentIdle;
@@ -1829,6 +2074,8 @@ module nrm_tb;
     // about four times each run's length
     case (test_name)
       "workload", "overlap": watchdog_ns = 30000.0;
+      "reset_mode": watchdog_ns = 80000.0;
+      "tails": watchdog_ns = 100000.0;
       "latency": watchdog_ns = 60000.0;
       "gather": watchdog_ns = 80000.0;
       "ring": watchdog_ns = 150000.0;
@@ -1848,6 +2095,9 @@ module nrm_tb;
       "ring": Bench::test_ring();
       "overlap": Bench::test_overlap();
       "gather": Bench::test_gather();
+      "tails": Bench::test_tails();
+      "reset_mode": Bench::test_reset_mode();
+      "reset_read": Bench::test_reset_read();
       default: Bench::fail({"unknown test ", test_name});
     endcase
     repeat (20) @(posedge clk);

@@ -22,6 +22,9 @@ RUNS=(
   "+test=ring +seed=6"
   "+test=overlap"
   "+test=gather"
+  "+test=tails"
+  "+test=reset_mode +seed=8"
+  "+test=reset_read +seed=9"
 )
 
 mkdir -p "$OUT"

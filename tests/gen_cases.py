@@ -373,7 +373,45 @@ def case_gather():
     return case
 
 
-CASES = [case_workload, case_latency, case_stalls, case_resets, case_steps, case_ring, case_overlap, case_gather]
+def case_tails():
+    case = Case("tails", 109)
+    rng = case.rng
+
+    # list view whose last 32 lists are empty, then a run-end chunk and a list view back to back
+    pairs = [(0, 60), (60, 15)] + [(75, 0)] * 62
+    case.add(list_view(rng, 3, pairs, 20, 0, 34), "lists 2 to 33 empty, 64 pairs")
+    case.add(run_end(rng, 1, [495989] + random_runs(rng, 14, 1, 9), 0, 150), "15 run ends from 495,989")
+    case.add(list_view(rng, 3, [(383, 37)], 105, 0, 1), "one list at the end of 105 data words")
+
+    # 2,048 pairs whose slice holds a few lists at its start and then only empty ones
+    pairs = random_pairs(rng, 1, 2048, 110, 0, 64)
+    for k in range(748, 1979):
+        pairs[k] = (rng.randrange(1760), 0)
+    for k in range(748, 760):
+        if k % 4 != 1:
+            size = rng.randint(120, 220)
+            pairs[k] = (rng.randint(0, 1760 - size), size)
+    case.add(list_view(rng, 1, pairs, 110, 748, 100), "slice 748 + 100, lists after 759 empty")
+    case.add(list_view(rng, 1, pairs, 110, 748, 1231), "slice 748 + 1,231, lists after 759 empty")
+    pairs = random_pairs(rng, 1, 40, 8, 2, 40)
+    case.add(list_view(rng, 1, pairs, 8, 33, 7), "40 pairs, slice 33 + 7")
+    return case
+
+
+def case_reset_mode():
+    case = Case("reset_mode", 110)
+    case.add(list_view(case.rng, 2, [(1, 3), (4, 5)], 2, 0, 2), "two lists of 12 and 20 bytes")
+    return case
+
+
+def case_reset_read():
+    case = Case("reset_read", 111)
+    case.add(run_end(case.rng, 0, [10, 30], 0, 40, data_words=11), "two runs, 11 data words")
+    return case
+
+
+CASES = [case_workload, case_latency, case_stalls, case_resets, case_steps, case_ring, case_overlap, case_gather,
+         case_tails, case_reset_mode, case_reset_read]
 
 
 def main():
