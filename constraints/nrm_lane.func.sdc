@@ -27,8 +27,10 @@ source /opt/signoff/sdc.tcl
 # Every lane port is a register output or feeds a register directly, and the wire across the
 # channel is at most about 250 um of M6 (45 fF with the far pin, about 75 ps at SS). We give each
 # side 310 ps of the cycle for its register, driver or input buffer, and the wire 290 ps after
-# 28 ps of uncertainty: 937.5 - 28 - 310 = 600 ps outside, in either direction. The fastest
-# sender reaches our pin at least 30 ps after the edge (clock to output and driver at FF).
+# 28 ps of uncertainty: 937.5 - 28 - 310 = 600 ps outside, in either direction. For hold, an
+# input is taken to change no earlier than 30 ps after the edge, and each output is held to
+# that: with 8 ps of hold uncertainty, an output delay of -22 ps asks 30 ps at the pin, so the two
+# sides of every partition boundary agree.
 set outside [at_mean_arrival clk]
 set core_inputs [get_ports {rst_n wr_* req_* credit_word}]
 set core_outputs [get_ports {credit_wr credit_req word_*}]
@@ -40,7 +42,7 @@ set core_outputs [concat $core_outputs [get_ports {scan_out[0] scan_out[1] scan_
 set_input_delay {*}$outside -max 600 $core_inputs
 set_input_delay {*}$outside -min 30 $core_inputs
 set_output_delay {*}$outside -max 600 $core_outputs
-set_output_delay {*}$outside -min 0 $core_outputs
+set_output_delay {*}$outside -min -22 $core_outputs
 
 # Scan enable
 #
@@ -53,7 +55,8 @@ set_false_path -hold -from [get_ports scan_en]
 
 # Ring hop
 #
-# A ring hop crosses one channel like a core port, on a 5 ns clock, so each side keeps half.
+# A ring hop crosses one channel like a core port, on a 5 ns clock, so each side keeps half. Its
+# hold budgets are those of the core ports.
 set outside [at_mean_arrival ring_clk]
 # lane_id is static and is registered on ring_clk by the ring node, so it is timed with the ring.
 set ring_inputs [get_ports {ring_rst_n lane_id* ring_in_*}]
@@ -66,7 +69,7 @@ set ring_outputs [concat $ring_outputs [get_ports {scan_out[9]}]]
 set_input_delay {*}$outside -max 2500 $ring_inputs
 set_input_delay {*}$outside -min 30 $ring_inputs
 set_output_delay {*}$outside -max 2500 $ring_outputs
-set_output_delay {*}$outside -min 0 $ring_outputs
+set_output_delay {*}$outside -min -22 $ring_outputs
 
 # Crossings between clk and ring_clk
 #

@@ -25,7 +25,7 @@ set_load 45 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
-# Core interfaces, half the shift cycle on each side
+# Core interfaces, half the shift cycle on each side, with the functional mode's hold budgets
 set outside [at_mean_arrival scan_clk]
 set core_inputs [get_ports {rst_n wr_* req_* credit_word}]
 set core_outputs [get_ports {credit_wr credit_req word_*}]
@@ -37,7 +37,7 @@ set core_outputs [concat $core_outputs [get_ports {scan_out[0] scan_out[1] scan_
 set_input_delay {*}$outside -max 5000 $core_inputs
 set_input_delay {*}$outside -min 30 $core_inputs
 set_output_delay {*}$outside -max 5000 $core_outputs
-set_output_delay {*}$outside -min 0 $core_outputs
+set_output_delay {*}$outside -min -22 $core_outputs
 
 # Ring hop
 set outside [at_mean_arrival scan_ring_clk]
@@ -52,7 +52,7 @@ set ring_outputs [concat $ring_outputs [get_ports {scan_out[9]}]]
 set_input_delay {*}$outside -max 5000 $ring_inputs
 set_input_delay {*}$outside -min 30 $ring_inputs
 set_output_delay {*}$outside -max 5000 $ring_outputs
-set_output_delay {*}$outside -min 0 $ring_outputs
+set_output_delay {*}$outside -min -22 $ring_outputs
 
 # Crossings between the shift clocks
 #

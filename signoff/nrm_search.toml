@@ -32,7 +32,7 @@ driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["ring_out_*", "scan_out[7]"]
-output_ns = [0.0, 2.5]
+output_ns = [-0.022, 2.5]
 load_ff = 45
 
 [[timing.port]]
@@ -42,7 +42,7 @@ driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["credit_load", "req_*", "ofs_*", "scan_out"]
-output_ns = [0.0, 0.6]
+output_ns = [-0.022, 0.6]
 load_ff = 45
 
 # scan_en has only a ten-cycle bound in functional mode and is held in shift mode.
