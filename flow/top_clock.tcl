@@ -566,17 +566,21 @@ foreach inst $regional {
 }
 set pads $::pad_count
 
-# Double width and spacing on the H-tree, from the port to the partition pins
+# Wide wires on the H-tree, from the port to the partition pins. Their spacing is the LEF's
+# spacing table at their width (0.072 um on M6 and M7), which is more than twice the layers'
+# minimum; a rule of twice the minimum (0.064 um) left signal wires at 0.064 um beside them, which
+# sign-off's routing check marked.
 set rules {}
-foreach layer {M6 M7} {
-  set tech_layer [[$database getTech] findLayer $layer]
-  lappend rules $layer [expr {3 * [$tech_layer getWidth] / 1e3}]
-}
 set spacings {}
 foreach layer {M6 M7} {
   set tech_layer [[$database getTech] findLayer $layer]
-  lappend spacings $layer [expr {2 * [$tech_layer getSpacing] / 1e3}]
+  set width [expr {3 * [$tech_layer getWidth]}]
+  set table [$tech_layer getSpacing $width]
+  set spacing [expr {max(2 * [$tech_layer getSpacing], $table)}]
+  lappend rules $layer [expr {$width / 1e3}]
+  lappend spacings $layer [expr {$spacing / 1e3}]
 }
+puts "H-tree rule: widths $rules, spacings $spacings (um)"
 create_ndr -name htree -width $rules -spacing $spacings
 set htree_nets [list clk]
 foreach name [dict keys $clock_buffers] {
