@@ -36,6 +36,9 @@ Clocks
      - The chip's control clock, which must also clock the ring controller, because the ring
        ports are timed to it. Asynchronous to ``clk``.
 
+Either clock may stop outside a reset, and may run slower than these periods, in any ratio to the
+other. Bounds given in cycles count only cycles in which that clock runs, and hold at these periods.
+
 In shift mode the chip's clock controller drives the 100 MHz shift clock into both clock pins, so
 the block has no clock mux of its own. The two shift clocks may come from separate outputs with no
 fixed phase between them, and the block treats them as asynchronous. Inside the block the clock

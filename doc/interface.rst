@@ -323,15 +323,19 @@ Mode changes
 ~~~~~~~~~~~~
 
 A write to ``MODE`` takes effect in the core within 4 ``ring_clk`` cycles plus 4 ``clk`` cycles of
-the frame's arrival at node 0. The ingress copies ``MODE`` into a chunk's descriptor when it
+the frame's arrival at node 0, that is, of the ``ring_clk`` edge that samples the frame at
+``ring_in``, since node 0 takes ``ring_in`` directly. The ingress copies ``MODE`` into a chunk's descriptor when it
 accepts the chunk's header, so every section of a chunk follows one value. A header accepted in the
 same cycle as the core takes the new value gets the new value. The order of a ring write and a
 header that arrive together is free: either value may apply to that chunk, but never a mix of the
 two.
 
 A ring reset alone returns ``MODE`` to its reset value, and the core takes the reset value the same
-way as a write. A core reset alone keeps ``MODE``: the ring node sends its current value again, and
-the core leaves reset only after it has taken it.
+way as a write. After a ring reset alone the core takes the reset value within 12 ``ring_clk``
+cycles plus 5 ``clk`` cycles after ``ring_rst_n`` rises; a header taken before that may get either
+value. A core reset alone keeps ``MODE``: the ring node sends its current value again, and the core
+leaves reset only once it holds the value that node 0 holds, the last write or, after a ring reset,
+the reset value, and never while the ring is in reset.
 
 Counter reads and resets
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -370,8 +374,9 @@ reset synchronously.
 
 The core's reset ends when ``s_axis_tready`` rises, once the ring is out of reset and the mode
 transfer is complete. That happens by the 25th rising edge of ``clk`` after ``rst_n`` rises. When
-``ring_rst_n`` was low as well, the bound is 12 ``ring_clk`` cycles plus 25 ``clk`` cycles after the
-later of the two rises.
+``ring_rst_n`` was low as well, or ``MODE`` was written while ``rst_n`` was low, the bound is 12
+``ring_clk`` cycles plus 25 ``clk`` cycles after the later of the two rises, because the core then
+waits for a second transfer.
 
 A frame sampled at ``ring_in`` on the fifth rising edge of ``ring_clk`` after ``ring_rst_n`` rises,
 or later, is served, and one sampled on the fourth or earlier is ignored. ``ring_out_valid`` is low

@@ -159,7 +159,8 @@ consecutive runs ``v0`` to ``v0 + 4`` at most. A word with four boundaries or fe
 step. If the fifth run end also falls inside, the step stops at the fourth boundary and the word
 takes another step. With runs of at least 8 bytes no word holds more than four boundaries, so
 every word takes exactly one step, and output runs at 32 bytes a cycle. The window then moves on by
-the number of runs that ended.
+the number of runs that ended. A run that ends exactly at the end of the word stays first in the
+window, and the next word counts its end as a boundary at its first byte.
 
 The values of one step lie in at most two consecutive data words, because they span at most 40
 bytes that start on a multiple of ``w``. Consecutive data words are in different lanes, so a step
@@ -203,6 +204,14 @@ the egress ready, there is no idle cycle between the sections.
 When the mode emits offsets only, the second pass does not run. When the child section turns out
 empty, the second pass stops as soon as the first pass has formed its last word. The chunk then
 completes with its end item.
+
+The second pass ends once it has taken every byte of the child section, whose length the first
+pass gives with its last word, and it reads no further rows. The lists after the last byte are
+empty, and the end item has already left, so the merge may complete the chunk as soon as its
+child words have left. The ingress then frees the chunk's bank and loads the next chunk into it,
+and a pass that went on through those lists would read the new chunk's rows. The search
+partition pops the chunk once the last list's requests have left, at least the gather latency
+before the merge can complete it.
 
 Output items
 ------------
@@ -381,16 +390,28 @@ core copies only while the shadow is stable, so it never sees a half-changed fie
 The shadow has no reset, because a ring reset must not change it under a copy in progress. A ring
 reset returns the register to its reset value and marks a transfer pending, which loads that value
 into the shadow. The rising edge of the synchronized core-in-reset status also marks a transfer
-pending, so the core gets the current value back after its own reset. The core stays in reset
-until it has taken that value. ``STATUS`` bit 1 is set from the moment a transfer is marked
-pending until the node sees the core's acknowledge fall.
+pending, so the core gets the current value back after its own reset. ``STATUS`` bit 1 is set from
+the moment a transfer is marked pending until the node sees the core's acknowledge fall.
+
+The core stays in reset until it holds node 0's value. Node 0 keeps a stale flag, which a write
+and the ring's reset set, and which clears when the node sees the acknowledge of a transfer that
+started after the last write. A core reset changes no value, so it leaves the flag alone, and the
+transfer that it starts is usually the one that releases the core. The core leaves reset once it
+has copied a value since its reset, sees the flag clear through a synchronizer, and sees
+``ring_rst_n`` high through a synchronizer and three more registers. Node 0 takes the ring's reset
+by the fifth ``ring_clk`` edge after ``ring_rst_n`` falls, so no later than the pin rises, and the
+three registers let the flag's rise reach the core first. Once out of reset the core ignores both
+signals, so a ring reset alone never stops it.
 
 Counters live in the core. A counter read is held in the node while it raises a request to the
 core, which copies the counter into a snapshot and raises the acknowledge. The node returns the
 snapshot and lowers the request, and the core lowers the acknowledge. The snapshot and acknowledge
 have no reset and follow the request alone, so a reset cannot tear a value that the ring is
 taking. While the node sees the core in reset it answers a counter read at once with
-``fault = 1``, and a held read that meets a core reset is answered the same way. A request
+``fault = 1``, and a held read that meets a core reset is answered the same way. The node sees a
+core reset some 8 to 14 ns after the counters clear, so the snapshot also records whether the
+counters were in reset when it was taken, and that bit crosses with it under the same acknowledge.
+A snapshot taken in reset is answered with ``fault = 1`` and ``data = 0``. A request
 abandoned by such a fault stays up until it is acknowledged, so a later read never takes the
 acknowledge of an older one. Frames that reach a node while it holds a counter read are dropped.
 
@@ -417,14 +438,17 @@ cycle of reset at the registers, so 5 cycles. Node 0 needs 2 ``ring_clk`` cycles
 and one to start the mode transfer, and a margin of 2 for the asynchronous edges, so 5 ``ring_clk``
 cycles. Registers reset in one cycle, so neither the 12-cycle gather pipeline nor a handshake needs
 cycles of its own. We give ``rst_n`` a minimum of 40 ``clk`` cycles and 5 ``ring_clk`` cycles, the
-second of which binds at the plan's clocks (25 ns against 37.5 ns). ``ring_rst_n`` needs 2 cycles of
+first of which binds at the plan's clocks (37.5 ns against 25 ns). ``ring_rst_n`` needs 2 cycles of
 synchronizer, 2 of reset pipeline and one of reset, so 5 ``ring_clk`` cycles.
 
 After ``rst_n`` rises the core waits for the mode transfer, which is already requested, so it takes
 2 synchronizer cycles and 2 more to copy and release. With the reset pipeline that is about 10
 ``clk`` cycles. The interface gives 25, which leaves room for a handshake that the reset met half
 done. When the ring was reset as well, the transfer of the reset value starts only once the ring
-is out of reset, which adds up to 12 ``ring_clk`` cycles.
+is out of reset, which adds up to 12 ``ring_clk`` cycles. When ``MODE`` was written during the
+core reset, the core first completes the transfer that the reset started, and then takes the new
+value in a second one; the bench reads at most 55 ``clk`` cycles at the plan's clocks, within the
+interface's 12 ``ring_clk`` cycles plus 25 ``clk`` cycles.
 
 Clocks and test
 ---------------
@@ -460,7 +484,7 @@ on the routing tracks can move it by part of a pitch.
      - 55.3%
      - two columns of two 256x64 at the north end, facing the datapath between them
    * - ``nrm_search``
-     - 117.77 x 179.28
+     - 117.77 x 179.28 (1:1.52, not near square: missed)
      - 55.3%
      - bank B in the west and east edge columns, bank A face to face at the south end of the
        middle
@@ -478,6 +502,11 @@ behind each of them takes the logic at the lower pins of the columns. The lookup
 A0, A1, B0 and B1 then stays in the south half of the partition. Stacked macros stand eight rows
 (2.16 um) apart, because a fakeram's lowest pin lies 48 nm above its bottom edge, too close to an
 abutting macro for M4 spacing.
+
+The search partition misses the specification's near-square outline. Each edge column holds two
+256x128 macros of 84 um, so the core is at least 170 um tall, while a square core at 56% would be
+about 142 um a side. A square outline would put a tall macro away from an edge, and the floorplan
+that tried it missed setup by 414 ps at global route (Search floorplan C, in runs/).
 
 Clock tree
 ----------
