@@ -183,7 +183,16 @@ $(OUT)/6_7_fix.odb: $(OUT)/fix.hash
 	$(PATCH_OPENROAD) -log $(OUT)/logs/6_7_fix_route.log flow/fix_route.tcl
 $(OUT)/6_7_fix.odb: private override export THREADS = $(PATCH_THREADS)
 else
-FINISH_FROM := 6_4_eco
+# Setup misses left by the ECO's route, repaired by threshold-voltage swaps on its extraction
+$(OUT)/setup_swap.hash: $(OUT)/6_4_eco.odb FORCE
+	@$(STAMP) $@ $< $(OUT)/6_4_eco.spef flow/setup.tcl flow/stage_figures.tcl flow/setup_swap.tcl $(CONSTRAINTS) \
+	  --setting ROUTING_LAYERS=$(ROUTING_LAYERS) --setting CLOCK_LAYERS=$(CLOCK_LAYERS)
+
+$(OUT)/6_5_setup.odb: $(OUT)/setup_swap.hash
+	SWAP_STEP=decide $(OPENROAD) -log $(OUT)/logs/6_5_setup_decide.log flow/setup_swap.tcl
+	SWAP_STEP=apply $(OPENROAD) -log $(OUT)/logs/6_5_setup.log flow/setup_swap.tcl
+
+FINISH_FROM := 6_5_setup
 endif
 export FINISH_FROM
 

@@ -75,9 +75,9 @@ reason = "request and acknowledge of the counter handshake, and the core's reset
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_counter_port.cnt_data"]
+from = ["u_counter_port.cnt_data", "u_counter_port.cnt_fault"]
 to = ["u_ring_node.out_data"]
-reason = "counter snapshot, written before cnt_ack rises and held until cnt_req falls; the ring node takes it only after its synchronized cnt_ack"
+reason = "counter snapshot and its reset bit, written before cnt_ack rises and held until cnt_req falls; the ring node takes them only after its synchronized cnt_ack"
 
 [[crossing]]
 scheme = "qualified"

@@ -117,9 +117,9 @@ reason = "request and acknowledge of the counter and mode handshakes, and the co
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_control.u_counter.cnt_data"]
+from = ["u_control.u_counter.cnt_data", "u_control.u_counter.cnt_fault"]
 to = ["u_control.u_node.out_data"]
-reason = "counter snapshot, written before cnt_ack rises and held until cnt_req falls; the ring node takes it only after its synchronized cnt_ack"
+reason = "counter snapshot and its reset bit, written before cnt_ack rises and held until cnt_req falls; the ring node takes them only after its synchronized cnt_ack"
 
 [[crossing]]
 scheme = "qualified"
