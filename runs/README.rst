@@ -758,6 +758,46 @@ reports' own lines, the cause and the fix.
      - 
      - 
      - 
+   * - Lane after the RTL repairs, full sign-off (repairs.rst)
+     - ``b002b35``
+     - nrm_lane
+     - SIGNOFF PASS
+     - +19.0
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 4,458.3
+   * - Search after the RTL repairs, first full sign-off (repairs.rst)
+     - ``0c0668d``
+     - nrm_search
+     - SIGNOFF FAIL: setup -0.463 ps at a bank A write-data pin; the reset bit's crossing unlisted
+     - -0.5
+     - -0.5
+     - +4.4
+     - 0
+     - 0
+     - 4,809.3
+   * - Search after the setup swap, full sign-off (repairs.rst)
+     - ``b002b35``
+     - nrm_search
+     - SIGNOFF PASS
+     - +4.7
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 4,809.3
+   * - Top after the RTL repairs (repairs.rst)
+     - ``b002b35``
+     - nrm_top
+     - detailed placement
+     - -29.8
+     - -81.3
+     - -9.4
+     - 
+     - 
+     - 
 
 Records
 -------
@@ -787,6 +827,8 @@ Records
 - flat_timing.rst: flat timing of the assembled design on the top's tree stage (estimates).
 - rebuild_check.rst: the partitions' global route rerun from the committed scripts, and the
   stages' thread counts.
+- repairs.rst: the three RTL faults and their bench runs, the partitions' hold budgets, the
+  partitions' layouts and full sign-off runs after them, the setup swaps, and the top's new run.
 - signoff.csv: the figures of the last recorded sign-off run of each level, written by
   ``signoff run ... --record``.
 - pictures/: layout pictures of each level.

@@ -1,42 +1,42 @@
 name,figure,value
 nrm_lane,bench_backtoback_bytes_per_cycle,31.293
-nrm_lane,bench_cycles,6031
+nrm_lane,bench_cycles,6047
 nrm_lane,bench_list_bytes_per_cycle,32
 nrm_lane,bench_runend_bytes_per_cycle,32
-nrm_lane,bench_stream_end_ns,4160.5
-nrm_lane,bench_stream_start_ns,92.4
-nrm_lane,cell_area_um2,4454.73
-nrm_lane,core_area_um2,11693.4
-nrm_lane,die_area_um2,12363.4
-nrm_lane,excepted_endpoints,12402
+nrm_lane,bench_stream_end_ns,4175.5
+nrm_lane,bench_stream_start_ns,107.4
+nrm_lane,cell_area_um2,4458.29
+nrm_lane,core_area_um2,11701.7
+nrm_lane,die_area_um2,12371.9
+nrm_lane,excepted_endpoints,12408
 nrm_lane,exceptions,11
-nrm_lane,hold_slack_ns,0.008722
+nrm_lane,hold_slack_ns,0.009209
 nrm_lane,max_delays_ns,20.3125
 nrm_lane,period_ns,0.9375
-nrm_lane,power_mw,30.158
-nrm_lane,setup_slack_ns,0.013206
-nrm_lane,synth_cells,22159
-nrm_lane,timed_endpoints,31107
-nrm_lane,wire_length_um,187543
+nrm_lane,power_mw,30.1442
+nrm_lane,setup_slack_ns,0.018992
+nrm_lane,synth_cells,22266
+nrm_lane,timed_endpoints,31112
+nrm_lane,wire_length_um,190141
 nrm_search,bench_backtoback_bytes_per_cycle,31.293
-nrm_search,bench_cycles,6031
+nrm_search,bench_cycles,6047
 nrm_search,bench_list_bytes_per_cycle,32
 nrm_search,bench_runend_bytes_per_cycle,32
-nrm_search,bench_stream_end_ns,4160.5
-nrm_search,bench_stream_start_ns,92.4
-nrm_search,cell_area_um2,4675.43
-nrm_search,core_area_um2,20227.8
-nrm_search,die_area_um2,21114.5
-nrm_search,excepted_endpoints,9350
+nrm_search,bench_stream_end_ns,4175.5
+nrm_search,bench_stream_start_ns,107.4
+nrm_search,cell_area_um2,4809.33
+nrm_search,core_area_um2,20275.1
+nrm_search,die_area_um2,21162.9
+nrm_search,excepted_endpoints,9472
 nrm_search,exceptions,11
-nrm_search,hold_slack_ns,0.00485
+nrm_search,hold_slack_ns,0.004404
 nrm_search,max_delays_ns,20.3125
 nrm_search,period_ns,0.9375
-nrm_search,power_mw,45.9184
-nrm_search,setup_slack_ns,0.009533
-nrm_search,synth_cells,31281
-nrm_search,timed_endpoints,24919
-nrm_search,wire_length_um,268407
+nrm_search,power_mw,48.3339
+nrm_search,setup_slack_ns,0.004662
+nrm_search,synth_cells,31402
+nrm_search,timed_endpoints,25214
+nrm_search,wire_length_um,268050
 nrm_top,bench_backtoback_bytes_per_cycle,31.293
 nrm_top,bench_cycles,6031
 nrm_top,bench_list_bytes_per_cycle,32

@@ -1,0 +1,150 @@
+Repairs to the RTL and the partition budgets, and the layout after them
+=======================================================================
+
+Three faults of the RTL were found by reading the units against the interface. Each now has a
+run of the top-level bench that fails on the RTL before the mend (commit ``f78e050``) and passes
+after it (commit ``7403e00``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Before the mend
+     - After
+   * - ``+test=tails``: a list view whose slice ends in empty lists, followed at once by further
+       chunks, and a 2,048-pair slice of mostly empty lists with the next header 4 to 8 cycles after
+       its last output beat
+     - ``BENCH FAIL timeout in three chunks back to back``
+     - pass, 26,532 cycles
+   * - ``+test=reset_mode +seed=8``: ``MODE`` written during a core reset, with the header 0 to 38
+       cycles after ``s_axis_tready`` rises, and overlapping core and ring resets
+     - ``BENCH FAIL MODE 5 written during a core reset, header 0 cycles after s_axis_tready: list
+       view matched output classes 100, expected 010``
+     - pass, 19,624 cycles
+   * - ``+test=reset_read +seed=9``: 360 counter reads with ``rst_n`` falling 40 to 69.75 clk cycles
+       after the read is sampled
+     - ``BENCH FAIL core reset 55.00 clk cycles after a read of node 5 LATENCY is sampled, phase 0:
+       read 00000000 without a fault, expected the snapshot 00000002`` (11 of 360 reads)
+     - pass, 109,267 cycles
+
+The list-view fault: the second pass took the slice's remaining lists one a cycle after the end
+item had left with the last offsets word. Empty lists need no bytes, so the merge completed the
+chunk once its child words had left, the ingress freed the bank and loaded the next chunk, and
+the pass read the new chunk's rows as pairs, or the loader took a descriptor while both queue
+entries were valid and overwrote the waiting one. The pass now ends once it has taken every byte
+of the child section, and the loader asserts that a queue entry is free when a descriptor comes.
+The run-end walker and the first pass read nothing after their last request or word.
+
+The MODE fault: the core was released on the first copy after its reset, which node 0 had
+loaded when it saw the reset, before a later write or a ring reset. Node 0 now keeps a stale flag,
+and the core leaves reset only with a copy, the flag clear and ``ring_rst_n`` high. With ``MODE``
+written during a core reset the bench reads up to 55 clk cycles from ``rst_n`` rising to
+``s_axis_tready``, inside the interface's bound of 12 ``ring_clk`` cycles plus 25 ``clk`` cycles
+for that case; without a write it reads 8, as before.
+
+The counter fault: the counters clear about five clk edges into a core reset, and the node sees
+the reset 8 to 14 ns later. The snapshot now carries whether the counters were in reset, and the
+node answers such a read with a fault.
+
+The partitions' outputs were held for hold only to the 8 ps uncertainty, while the inputs on the
+other side of each boundary were repaired as if data came 30 ps after the edge. The outputs now
+have an output delay of -22 ps, which asks 30 ps at the pin.
+
+Partitions
+----------
+
+Both partitions were laid out again from the repaired RTL and the new budgets with the commit
+``b002b35`` flow (lane at 4 threads, search partition at 8). Stage figures, from each stage's
+report (setup at SS, hold at FF, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Lane setup / hold
+     - Search setup / hold
+   * - Detailed placement
+     - +67.0 / -1.7
+     - +0.2 / +15.1
+   * - Clock tree
+     - +55.9 / +4.9
+     - +10.1 / +5.0
+   * - Global route (no overflow)
+     - +38.5 / +4.8
+     - +9.3 / +5.0
+   * - Detailed route (0 violations)
+     - +14.0 / -4.2
+     - -15.0 / -0.2
+   * - ECO stage
+     - +20.8 / +9.2
+     - -0.5 / +4.4
+   * - Setup swaps
+     - +20.8 / +9.2 (no swap)
+     - +4.7 / +4.4 (one swap)
+
+The search partition's first full sign-off run (``signoff run signoff/nrm_search.toml -j 6``)
+failed on two checks::
+
+    FAIL  slack        fail setup/func/SS: -0.000463 ns (at least 0), u_loader.read_pointer[0]$_SDFFE_PN0P_/QN
+                       to u_banks.g_bank_a[0].u_sram.u_macro/wd_in[18]; 1 of 14197 endpoints miss
+    FAIL  crossings    fail unlisted/func: 33 crossings with no [[crossing]] entry:
+                       u_counter_port.cnt_fault (clk) to u_ring_node.out_data[9] (ring_clk)
+
+The write buffer's read pointer fans out through four placement buffers to every bank A write-data
+pin, and the ECO's hold buffers and route left that path 0.46 ps short. A stage after the ECO
+(``6_5_setup``, flow/setup_swap.tcl) now lets the resizer find threshold-voltage swaps on the ECO's
+extraction, to a 3 ps margin, and makes them in a second session on the database as read. Made
+by the resizer in the same session, the swap took the wires off the swapped cell's two nets, and
+the stage's own check stopped it (``net net6918 lost its wire``). It swapped one buffer
+(``place6918`` to SLVT). The snapshot's reset bit now stands in the crossing entry of the
+snapshot that it crosses with. The lane's ECO left setup at +20.8 ps, and the stage swapped
+nothing.
+
+Full sign-off runs of both builds, ``-j 5`` and ``-j 4`` side by side (about 15 minutes each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``nrm_lane``
+     - ``nrm_search``
+   * - Verdict
+     - SIGNOFF PASS, 27 checks
+     - SIGNOFF PASS, 27 checks
+   * - Setup at SS, hold at FF
+     - +18.992 ps, +9.209 ps
+     - +4.662 ps, +4.404 ps
+   * - Synthesized cells (limit 28,500 and 33,000)
+     - 22,266
+     - 31,402
+   * - Cells as placed, as routed
+     - 24,823, 30,460
+     - 36,065, 36,181
+   * - Utilization, routed (make check-metrics)
+     - 62.52%
+     - 58.74%
+   * - Hold buffers, SLVT (make check-metrics)
+     - 9.71%, 0.78%
+     - 2.28%, 1.20%
+   * - Static IR drop, VDD and VSS (estimates, SRAM power)
+     - 0.460%, 0.468%
+     - 0.449%, 0.428%
+   * - Power, workload run (estimates)
+     - 30.14 mW
+     - 48.33 mW
+   * - Line and branch coverage
+     - 100%, 100%
+     - 99.7%, 99.7%
+   * - Mutants caught, all and control (bars 85% and 70%)
+     - 96.7%, 95%
+     - 86.7%, 90%
+
+The mutation runs' survivors are in runs/mutants.rst.
+
+Top
+---
+
+The top's run with the same flow started from its synthesis (45,759 cells) once both partitions'
+views were written. Detailed placement read setup -29.8 ps (TNS -81.3 ps) and hold -9.4 ps on
+60,164 cells. The tree stage made the H-tree's rule with a spacing of 0.072 um on M6 and M7, the
+LEF table's value at its 0.096 um width.
