@@ -148,3 +148,10 @@ The top's run with the same flow started from its synthesis (45,759 cells) once 
 views were written. Detailed placement read setup -29.8 ps (TNS -81.3 ps) and hold -9.4 ps on
 60,164 cells. The tree stage made the H-tree's rule with a spacing of 0.072 um on M6 and M7, the
 LEF table's value at its 0.096 um width.
+
+Sign-off's size check on the top's synthesis reads 42,574 cells, buffers and ties aside, against
+18,000. Its crossings check needs the final database, so it was run on the placed database
+through a copy of the top's configuration outside the tree, with only ``files.odb`` changed. It
+named the two new crossings of the core's release, ``ring_rst_n`` into its synchronizer on
+``clk`` and node 0's stale flag into its synchronizer, which now stand in the top's
+configuration; the check then passed 9 of 9 items on the placed database.

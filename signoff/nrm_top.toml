@@ -111,9 +111,15 @@ to = ["u_ring_rst_sync.meta"]
 reason = "ring reset input, asynchronous, into its two-flop reset synchronizer on ring_clk"
 
 [[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_control.u_mode.u_sync.meta"]
+reason = "ring reset input, asynchronous, into a two-flop synchronizer on clk, so that the core leaves its reset only once the ring is out of its own"
+
+[[crossing]]
 scheme = "synchroniser"
-from = ["u_control.u_counter.cnt_ack", "u_control.u_node.cnt_req", "u_control.u_mode.mode_ack", "u_control.u_node.mode_req", "core_in_reset"]
-reason = "request and acknowledge of the counter and mode handshakes, and the core's reset state, each through a two-flop synchronizer"
+from = ["u_control.u_counter.cnt_ack", "u_control.u_node.cnt_req", "u_control.u_mode.mode_ack", "u_control.u_node.mode_req", "u_control.u_node.mode_stale", "core_in_reset"]
+reason = "request and acknowledge of the counter and mode handshakes, node 0's stale flag and the core's reset state, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
