@@ -62,7 +62,8 @@
       "+test=gather",
       "+test=tails",
       "+test=reset_mode +seed=8",
-      "+test=reset_read +seed=9"
+      "+test=reset_read +seed=9",
+      "+test=lookup"
     ]
   },
   "spec": "doc/spec.rst",

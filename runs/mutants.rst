@@ -1,10 +1,12 @@
 Mutant survivors
 ================
 
-``signoff run --only lock,design,bench,coverage,mutants`` on each level (commit ``3cd043b``, one
-draw each) met both bars and passed coverage, but left these survivors. Each got a bench check
-that fails with it, or a reason why it cannot change an output. Every mutant was applied by hand
-to a copy of the RTL and run through the bench.
+The full sign-off runs of the lane and the search partition at commit ``b002b35`` (one draw each)
+met both mutant bars, but left the survivors in the last four rows, beside three that were already
+listed (the walker's refill bound, the lane 1 walk select and bit 19 of the pieces-sent counter).
+The other rows come from an earlier draw at commit ``3cd043b``. Each survivor got a bench check that
+fails with it, or a reason why the ports cannot show it, except bit 19 of the counter. Every mutant
+was applied by hand to a copy of the RTL and run through the bench.
 
 .. list-table::
    :header-rows: 1
@@ -48,3 +50,45 @@ to a copy of the RTL and run through the bench.
    * - ``nrm_lane``, bit 19 of the pieces-sent counter
      - Still a survivor. Reaching bit 19 takes 524,288 pieces, over 5 s of simulation, which the
        bench's budget does not allow. The bars allow for long counters.
+   * - ``search_banks``, ``holds_high`` of macro B1 stuck at 1
+     - No output can change. B1 is also read when the late select picks a high row that bank A or B0
+       holds, and no unit takes that data, because each takes a row only in the cycle after its own
+       read and from the macro that holds it. A write keeps its enable and address on B1.
+   * - ``search_banks``, ``write_b`` term of B1's ``enable_low`` stuck at 1
+     - No output can change. B1 then reads its low row in every cycle without the high select, and
+       for the same reason that data is never taken. The write term of the address mux is
+       unchanged, so writes go where they should.
+   * - ``search_less``, step compare of B1, bit 2 of ``a`` read as 0 in the generate term
+     - Caught. The lookup run sends run-end chunks whose slice offset lies 0 to 7 above the last run
+       end of a row, both in one group of eight, each once alone into bank A and once behind a
+       chunk that holds bank A, so into bank B. When the last run end of an odd row of bank B lies 1
+       to 3 below the offset, in an aligned group of four with bit 2 set, the mutant stops the
+       lookup one row short and the first output word is wrong.
+   * - ``counter_port``, ``request_seen`` inverted in the copy condition (search partition, lane)
+     - No port behaviour can tell it apart. The snapshot and its reset bit are copied in every cycle
+       until the synchronized request rises, so they hold the values of one ``clk`` cycle earlier,
+       still after the request was raised. The interface bounds the copy only by the frame's
+       arrival and return in ``ring_clk`` cycles, so no check written from it can see one ``clk``
+       cycle.
+
+Each netlist mutant acts at one instance, so the RTL copy took it at that instance alone: the step
+compare of source 2 in the lookup, the select logic of macro B1, and the counter port of the search
+partition or of lane 0. The search partition's ports were also traced cycle by cycle through every
+bench run with each ``search_banks`` mutant, and they matched the unmutated RTL.
+
+The counter port mutant copies the reset bit from the same edge as the value, so the pair stays
+whole. A core reset that starts between the two edges then returns the snapshot from before the
+reset where the unmutated RTL returns a fault, and the interface allows either (Gehlenite-NRM
+interface, section "Counter reads and resets"). At the end of a reset there is no difference in the partitions, because a node
+starts a counter read only once it sees the core out of reset, which is ``ring_clk`` cycles after
+the counters left it.
+
+With the mutant in the search partition's lookup, the lookup run fails:
+
+.. code-block:: text
+
+   +test=lookup    FAIL    0.18 s  BENCH FAIL output mismatch in chunk 56 beat 0 (test lookup,
+   case lookup, cycle 18108, 16985773)
+
+It passes on the unmutated RTL in 0.19 s (24,805 cycles). The twelve other runs pass with the
+mutant, as they did before.

@@ -1851,6 +1851,27 @@ module nrm_tb;
       if (snapshots == 0 || faults == 0) fail("bench: the resets did not cover both replies");
     endtask
 
+    // --------------------------------------------------------------------------------------------
+    // Test: lookups next to a row's last run end
+
+    // Lookup case: chunk 0 holds bank A, and each later chunk has its slice offset 0 to 7 above the
+    // last run end of a row. Each goes once alone, into bank A, and once behind chunk 0, into bank B.
+    static task automatic test_lookup();
+      int seq;
+      load_case("lookup");
+      ready_mode = ReadyAlways;
+      for (int c = 1; c < chunk_count; c++) begin
+        send_one(c, $sformatf("lookup chunk %0d in bank A", c));
+        seq = sends.size();
+        send_queue.push_back(0);
+        send_queue.push_back(c);
+        wait_idle(20000, $sformatf("lookup chunk %0d in bank B", c));
+        if (sends[seq + 1].index_last >= sends[seq].last_out)
+          fail($sformatf("bench: lookup chunk %0d loaded after chunk 0 had freed bank A", c));
+      end
+      check_counters("lookup");
+    endtask
+
   endclass
 
   // Clocks
@@ -2075,7 +2096,7 @@ module nrm_tb;
     case (test_name)
       "workload", "overlap": watchdog_ns = 30000.0;
       "reset_mode": watchdog_ns = 80000.0;
-      "tails": watchdog_ns = 100000.0;
+      "tails", "lookup": watchdog_ns = 100000.0;
       "latency": watchdog_ns = 60000.0;
       "gather": watchdog_ns = 80000.0;
       "ring": watchdog_ns = 150000.0;
@@ -2098,6 +2119,7 @@ module nrm_tb;
       "tails": Bench::test_tails();
       "reset_mode": Bench::test_reset_mode();
       "reset_read": Bench::test_reset_read();
+      "lookup": Bench::test_lookup();
       default: Bench::fail({"unknown test ", test_name});
     endcase
     repeat (20) @(posedge clk);

@@ -25,6 +25,7 @@ RUNS=(
   "+test=tails"
   "+test=reset_mode +seed=8"
   "+test=reset_read +seed=9"
+  "+test=lookup"
 )
 
 mkdir -p "$OUT"

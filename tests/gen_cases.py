@@ -410,8 +410,46 @@ def case_reset_read():
     return case
 
 
+def boundary_lookup(rng, end_low, offset_low, parity):
+    """64 run ends whose slice offset lies 0 to 7 above the last run end of one row, both in one
+    group of eight, and that row's number of the given parity."""
+    width_log2 = rng.choice(WIDTHS)
+    width = 1 << width_log2
+    runs = random_runs(rng, 64, 4, 12)
+    runs[0] += rng.choice([0, rng.randrange(1 << 20), rng.randrange(1 << 30)])
+    row = rng.choice([r for r in range(15) if r % 2 == parity])
+    last = 4 * row + 3
+    runs[last] += (end_low - sum(runs[:last + 1])) % 8
+    runs[last + 1] = max(runs[last + 1], 8)
+    ends = list(itertools.accumulate(runs))
+    offset = ends[last] - end_low + offset_low
+    length = min(rng.randint(1, 96), ends[-1] - offset)
+
+    # neighbouring runs get different values, so that a lookup one run off shows
+    values = bytearray(rng.randbytes(width))
+    for _ in range(1, len(runs)):
+        value = rng.randbytes(width)
+        while value == values[-width:]:
+            value = rng.randbytes(width)
+        values += value
+    return run_end(rng, width_log2, runs, offset, length, values=bytes(values)), row
+
+
+def case_lookup():
+    case = Case("lookup", 112)
+    rng = case.rng
+    case.add(run_end(rng, 2, [16] * 64), "holds bank A for 128 output words")
+    for end_low in range(8):
+        for offset_low in range(end_low, 8):
+            for parity in (0, 1):
+                chunk, row = boundary_lookup(rng, end_low, offset_low, parity)
+                case.add(chunk, f"offset {offset_low - end_low} above the last run end of row {row}, "
+                                f"low bits {end_low} and {offset_low}")
+    return case
+
+
 CASES = [case_workload, case_latency, case_stalls, case_resets, case_steps, case_ring, case_overlap, case_gather,
-         case_tails, case_reset_mode, case_reset_read]
+         case_tails, case_reset_mode, case_reset_read, case_lookup]
 
 
 def main():
