@@ -62,8 +62,7 @@
       "+test=gather",
       "+test=tails",
       "+test=reset_mode +seed=8",
-      "+test=reset_read +seed=9",
-      "+test=lookup"
+      "+test=reset_read +seed=9"
     ]
   },
   "spec": "doc/spec.rst",

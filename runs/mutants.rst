@@ -59,7 +59,7 @@ was applied by hand to a copy of the RTL and run through the bench.
        for the same reason that data is never taken. The write term of the address mux is
        unchanged, so writes go where they should.
    * - ``search_less``, step compare of B1, bit 2 of ``a`` read as 0 in the generate term
-     - Caught. The lookup run sends run-end chunks whose slice offset lies 0 to 7 above the last run
+     - Caught. The overlap run, after its own chunks, sends run-end chunks whose slice offset lies 0 to 7 above the last run
        end of a row, both in one group of eight, each once alone into bank A and once behind a
        chunk that holds bank A, so into bank B. When the last run end of an odd row of bank B lies 1
        to 3 below the offset, in an aligned group of four with bit 2 set, the mutant stops the
@@ -83,12 +83,13 @@ interface, section "Counter reads and resets"). At the end of a reset there is n
 starts a counter read only once it sees the core out of reset, which is ``ring_clk`` cycles after
 the counters left it.
 
-With the mutant in the search partition's lookup, the lookup run fails:
+With the mutant in the search partition's lookup, the overlap run fails in its lookup chunks
+(they follow the overlap chunks in the same run, since sign-off's bench takes at most 12 runs):
 
 .. code-block:: text
 
-   +test=lookup    FAIL    0.18 s  BENCH FAIL output mismatch in chunk 56 beat 0 (test lookup,
-   case lookup, cycle 18108, 16985773)
+   +test=overlap   FAIL    0.19 s  BENCH FAIL output mismatch in chunk 56 beat 0 (test overlap,
+   case lookup, cycle 23367, 21918715)
 
-It passes on the unmutated RTL in 0.19 s (24,805 cycles). The twelve other runs pass with the
-mutant, as they did before.
+It passes on the unmutated RTL in 0.25 s (30,066 cycles). The other runs pass with the mutant, as
+they did before.

@@ -2094,9 +2094,9 @@ module nrm_tb;
 
     // about four times each run's length
     case (test_name)
-      "workload", "overlap": watchdog_ns = 30000.0;
+      "workload": watchdog_ns = 30000.0;
       "reset_mode": watchdog_ns = 80000.0;
-      "tails", "lookup": watchdog_ns = 100000.0;
+      "tails", "overlap": watchdog_ns = 100000.0;
       "latency": watchdog_ns = 60000.0;
       "gather": watchdog_ns = 80000.0;
       "ring": watchdog_ns = 150000.0;
@@ -2114,12 +2114,15 @@ module nrm_tb;
       "resets": Bench::test_resets();
       "steps": Bench::test_steps();
       "ring": Bench::test_ring();
-      "overlap": Bench::test_overlap();
+      "overlap": begin
+        // The lookup's chunks follow in the same run, since sign-off takes at most 12 runs.
+        Bench::test_overlap();
+        Bench::test_lookup();
+      end
       "gather": Bench::test_gather();
       "tails": Bench::test_tails();
       "reset_mode": Bench::test_reset_mode();
       "reset_read": Bench::test_reset_read();
-      "lookup": Bench::test_lookup();
       default: Bench::fail({"unknown test ", test_name});
     endcase
     repeat (20) @(posedge clk);

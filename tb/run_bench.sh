@@ -25,7 +25,6 @@ RUNS=(
   "+test=tails"
   "+test=reset_mode +seed=8"
   "+test=reset_read +seed=9"
-  "+test=lookup"
 )
 
 mkdir -p "$OUT"

@@ -45,7 +45,7 @@ last routed top, which was built from the RTL before the repairs (flows of commi
 | List-view output rate | at least 32 B/cycle | 32.000 | bench `test=workload`, commit `540a95e` |
 | Lookup over 1,024 run ends | at most 15 cycles | 10 | bench `test=latency` |
 | Child gather, uncontended | exactly 12 cycles | 12 | bench `test=latency` |
-| Bench, mutants | all pass | 13 of 13 bench runs pass (`tb/run_bench.sh`); mutants 96.7% (lane) and 86.7% (search) against 85% in the full sign-off of both partitions at commit `b002b35` (12 runs then), survivors in runs/mutants.rst | full sign-off, commit `b002b35`; CI at every level |
+| Bench, mutants | all pass | 12 of 12 bench runs pass (`tb/run_bench.sh`); mutants 96.7% (lane) and 86.7% (search) against 85% in the full sign-off of both partitions at commit `b002b35` (12 runs then), survivors in runs/mutants.rst | full sign-off, commit `b002b35`; CI at every level |
 | Line and branch coverage | at least 90% | lines and branches: lane 100% and 100%, search 99.7% and 99.7% (RTL of commit `7403e00`); top 99.3% and 99.3% (RTL of commit `0413362`) | full sign-off of both partitions, commit `b002b35`; `signoff --only coverage` at the top |
 | Setup and hold at SS and FF, `nrm_lane` routed | met | setup +19.0 ps, hold +9.2 ps; SIGNOFF PASS | runs/repairs.rst, commit `b002b35` build |
 | Static IR drop, `nrm_lane` | at most 0.6% | 0.47% (estimate, SRAM power) | runs/repairs.rst |
