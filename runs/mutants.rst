@@ -70,6 +70,13 @@ was applied by hand to a copy of the RTL and run through the bench.
        still after the request was raised. The interface bounds the copy only by the frame's
        arrival and return in ``ring_clk`` cycles, so no check written from it can see one ``clk``
        cycle.
+   * - ``mode_capture``, ``copied`` set without a copy (top)
+     - No port behaviour can tell it apart. ``copied`` differs only when the synchronized request
+       is still low in the core's first cycle out of reset. A core reset of the minimum length
+       gives node 0 the time to raise the request, so the core copies in that cycle with or
+       without the mutant. The reset_mode run now checks that a list view sent 0 to 5 cycles
+       after ``s_axis_tready`` rises follows the ``MODE`` that a core reset alone kept, and it
+       passes with the mutant.
 
 Each netlist mutant acts at one instance, so the RTL copy took it at that instance alone: the step
 compare of source 2 in the lookup, the select logic of macro B1, and the counter port of the search
@@ -93,3 +100,25 @@ With the mutant in the search partition's lookup, the overlap run fails in its l
 
 It passes on the unmutated RTL in 0.25 s (30,066 cycles). The other runs pass with the mutant, as
 they did before.
+
+The top's mutation draw left the ``copied`` survivor in the mode capture. We traced the request
+into the mode capture through all 12 bench runs on the unmutated RTL. In each of the 647 core
+resets that ended with node 0's stale flag clear, the synchronized request had been high for at
+least 14.07 ns when the mode capture left reset, so the core took node 0's value in its first
+cycle and the mutant follows the same states. The worst case agrees. Node 0 raises the request on
+the fourth ``ring_clk`` edge after the core-in-reset status rises, which with the synchronizers
+is about 25 ns after ``rst_n`` falls, and the mode capture leaves reset no earlier than 38 ns after
+it (Gehlenite-NRM specification, section "Resets").
+
+Only a core reset shorter than the interface's minimum shows the mutant. In a copy of the bench
+whose new check holds ``rst_n`` low for 14 ``clk`` cycles, reset_mode fails with it:
+
+.. code-block:: text
+
+   +test=reset_mode +seed=8   BENCH FAIL output mismatch in chunk 0 beat 0 (test reset_mode,
+   case reset_mode, cycle 265, 249039)
+
+With 15 cycles it passes, and the unmutated RTL passes the same copy with 10 cycles. The interface
+gives no behaviour below the minimum of 40 ``clk`` cycles (Gehlenite-NRM interface, section
+"Resets"), so the bench keeps its resets at that length. With the new check reset_mode takes
+0.24 s for 20,370 cycles, against 0.22 s for 19,624 cycles before, and the other runs are unchanged.

@@ -1715,6 +1715,30 @@ module nrm_tb;
       load_case("reset_mode");
       ready_mode = ReadyAlways;
 
+      // Core resets alone at the minimum length, with no write, the header at 0 to 5 cycles after
+      // s_axis_tready rises. MODE is kept, so the list view must come out as offsets only.
+      mode_write_settled(32'h6);
+      for (int delay = 0; delay <= 5; delay++) begin
+        string what;
+        what = $sformatf("MODE 6 kept over a core reset, header %0d cycles after s_axis_tready", delay);
+        random_phase_small();
+        reset_epoch++;
+        rst_n = 1'b0;
+        header_after_ready = delay;
+        seq = sends.size();
+        send_queue.push_back(0);
+        #(core_minimum());
+        rst_n = 1'b1;
+        wait_core_ready();
+        wait_idle(2000, what);
+        header_after_ready = -1;
+        if (sends.size() != seq + 1) fail({what, ": list view not sent"});
+        if (sends[seq].header_cycle != ingress_ready_cycle + delay)
+          fail($sformatf("bench: %s, header moved %0d cycles after it", what,
+                         sends[seq].header_cycle - ingress_ready_cycle));
+        expect_classes(seq, 3'b100, what);
+      end
+
       // MODE written during a core reset alone, the header at 0 to 38 cycles after s_axis_tready
       // rises. The core must leave reset holding the new value.
       for (int delay = 0; delay <= 38; delay += 2) begin
