@@ -52,12 +52,18 @@ $(OUT)/6_3_detail_route.odb $(OUT)/6_4_eco.odb: private override export THREADS 
 # Global route
 $(OUT)/global_route.hash: $(OUT)/6_1_cts.odb FORCE
 	@$(STAMP) $@ $< flow/setup.tcl flow/stage_figures.tcl flow/clock_pins.tcl flow/global_route.tcl $(CONSTRAINTS) \
+	  $(if $(filter nrm_top,$(LEVEL)),flow/global_route_hold.tcl) \
 	  --setting SETUP_MARGIN=$(SETUP_MARGIN) --setting HOLD_MARGIN=$(HOLD_MARGIN) \
 	  --setting ROUTING_LAYERS=$(ROUTING_LAYERS) --setting CLOCK_LAYERS=$(CLOCK_LAYERS) \
 	  --setting LAYER_ADJUSTMENTS="$(LAYER_ADJUSTMENTS)"
 
+# At the top a second hold round follows (flow/global_route_hold.tcl), on the first one's database
 $(OUT)/6_2_global_route.odb: $(OUT)/global_route.hash
 	$(OPENROAD) -log $(OUT)/logs/6_2_global_route.log flow/global_route.tcl
+ifeq ($(LEVEL),nrm_top)
+	mv $@ $(OUT)/6_2_global_route.first.odb
+	$(OPENROAD) -log $(OUT)/logs/6_2_global_route_hold.log flow/global_route_hold.tcl
+endif
 
 # Detailed route, started only when timing at global route is nearly met
 $(OUT)/detail_route.hash: $(OUT)/6_2_global_route.odb FORCE
