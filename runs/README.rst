@@ -798,6 +798,26 @@ reports' own lines, the cause and the fix.
      - 
      - 
      - 
+   * - Top after the RTL repairs, global route (repairs.rst)
+     - ``b002b35``
+     - nrm_top
+     - global route; hold -23.5 ps, so no detailed route
+     - -14.8
+     - -29.8
+     - -23.5
+     - 0
+     - 
+     - 9,662.3
+   * - Top, second hold round at global route (repairs.rst)
+     - ``6a5e129``
+     - nrm_top
+     - global route
+     - -14.8
+     - -29.8
+     - +2.5
+     - 0
+     - 
+     - 9,687.7
 
 Records
 -------

@@ -145,9 +145,53 @@ Top
 ---
 
 The top's run with the same flow started from its synthesis (45,759 cells) once both partitions'
-views were written. Detailed placement read setup -29.8 ps (TNS -81.3 ps) and hold -9.4 ps on
-60,164 cells. The tree stage made the H-tree's rule with a spacing of 0.072 um on M6 and M7, the
-LEF table's value at its 0.096 um width.
+views were written (``make final_views LEVEL=nrm_top THREADS=6``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Cells
+   * - Detailed placement
+     - -29.8 (TNS -81.3)
+     - -9.4
+     - 60,164
+   * - Tree stage (H-tree of 16 buffers, tap spread 3.6 ps, 257 pads)
+     - +4.7
+     - +4.2
+     - 60,825
+   * - Global route, no overflow
+     - -14.8 (TNS -29.8)
+     - -23.5 (TNS -2,273.2)
+     - 63,895
+   * - Global route, second hold round (commit ``6a5e129``)
+     - -14.8 (TNS -29.8)
+     - +2.5
+     - 64,244
+
+The tree stage made the H-tree's rule with a spacing of 0.072 um on M6 and M7, the LEF table's
+value at its 0.096 um width::
+
+    H-tree rule: widths M6 0.096 M7 0.096, spacings M6 0.072 M7 0.072 (um)
+
+The detailed route refused the first global route (``global route timing too far off to route:
+setup -14.8 ps, hold -23.5 ps``). Its worst hold paths ran between registers of the merge's
+receive rows, with the capture clock 105 ps after the launch at FF and five hold buffers already
+on the path. The stage's hold repair had reported +0.4 ps::
+
+    [INFO RSZ-0046] Found 2591 endpoints with hold violations.
+            0 |       0 |       0 |            0 |    +0.0% | -41.333 | -14170.509 | ...
+        final |       0 |      17 |            0 |    +0.3% |   0.418 |   0.000 | ...
+
+The stage repairs before it starts the incremental route, so the router is not told of the new
+buffers' nets, and the figure read after the incremental route differs from the repair's. A
+second step at the top (flow/global_route_hold.tcl) now repairs hold between
+``global_route -start_incremental`` and ``-end_incremental``, as the ECO stage does. It was run
+first by hand on the first step's database at 8 threads, and the global-route stage's input hash
+was then written by make with the new step in it, so that make took that result and went on to
+the detailed route (12 threads). The partitions' global-route stage is unchanged.
 
 Sign-off's size check on the top's synthesis reads 42,574 cells, buffers and ties aside, against
 18,000. Its crossings check needs the final database, so it was run on the placed database
