@@ -76,6 +76,12 @@ foreach name $touched {
 puts "nets routed again: [llength $touched] ($touched)"
 global_route -end_incremental
 
+# The nets whose wires end on their own pin at a line of the router's grid are freed too, as in
+# the later stages' routes: the first repair of the repaired RTL's top stopped on DRT-1231 at a
+# register that no repair touched.
+source flow/route_common.tcl
+free_grid_line_pin_ends $block
+
 file delete -force $out/reports/6_3_repair_drc.rpt
 utl::teeStringBegin
 detailed_route -output_drc $out/reports/6_3_repair_drc.rpt -verbose 1

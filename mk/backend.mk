@@ -77,7 +77,7 @@ $(OUT)/detail_route.hash: $(OUT)/6_2_global_route.odb FORCE
 # partitions' routes end clean, and their clock ports carry no wider rule.
 ifeq ($(LEVEL),nrm_top)
 $(OUT)/route_repair.hash: FORCE
-	@$(STAMP) $@ flow/setup.tcl flow/stage_figures.tcl flow/route_repair.tcl $(CONSTRAINTS) \
+	@$(STAMP) $@ flow/setup.tcl flow/stage_figures.tcl flow/route_repair.tcl flow/route_common.tcl $(CONSTRAINTS) \
 	  --setting ROUTING_LAYERS=$(ROUTING_LAYERS) --setting CLOCK_LAYERS=$(CLOCK_LAYERS)
 
 $(OUT)/6_3_detail_route.odb: $(OUT)/detail_route.hash $(OUT)/route_repair.hash
