@@ -199,3 +199,24 @@ through a copy of the top's configuration outside the tree, with only ``files.od
 named the two new crossings of the core's release, ``ring_rst_n`` into its synchronizer on
 ``clk`` and node 0's stale flag into its synchronizer, which now stand in the top's
 configuration; the check then passed 9 of 9 items on the placed database.
+
+Detailed route at 12 threads (about 65 minutes, peak 25 GB): 24,152, 5,167, 4,060, 737, 304,
+146, 133, 129, 127, 89 violations after the first ten iterations, a knot of shorts and
+end-of-line markers at the search partition's ``ofs_*`` pins near (129, 192) that cleared slowly,
+and 4 after the 60th::
+
+    violation type: Rect Only
+        srcs: net:clk
+        bbox = (146.7360, 0.2760) - (146.7680, 0.3400) on Layer M7
+
+All four stand on ``clk`` at its port, where the rule's 0.096 um wire laps over the 0.064 um pin,
+which the repair stage mends by widening the pin. Its first run stopped on DRT-1231 at
+``u_merge.u_items.g_row[7].stored[39]/SE``, a register that it did not touch. The repair now frees
+the nets whose wires end on their own pin at a grid line first, as the later stages' routes do
+(commit ``8ca9324``), and freed 43.
+
+The route kept the H-tree's spacing. On the routed database (the one written with the four
+markers), the fix stage's own search for signal wires nearer an H-tree wire than the rule's
+0.072 um found 14 nets, and a measure of each found every one of them diagonal to the H-tree wire,
+corner to corner, at 77.7 to 93.4 nm; every parallel gap was 0.128 um or more. The build before,
+with the rule at 0.064 um, had 80 such nets, nearly all parallel at 0.064 um.

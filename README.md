@@ -15,9 +15,10 @@ reset), and the partitions' output hold budgets were made to agree with their in
 give SIGNOFF PASS in full runs: the lane with setup +19.0 ps and hold +9.2 ps, the search
 partition with setup +4.7 ps and hold +4.4 ps (runs/repairs.rst; figures in runs/signoff.csv).
 
-The top has not yet been laid out again from the repaired RTL. Its run with the commit `b002b35`
-flow reached the clock tree in this session (runs/repairs.rst), so the top has no routed database,
-GDS or sign-off of the current RTL. The last routed top, built from the RTL before the repairs with
+The top has not yet been laid out to the end from the repaired RTL. Its new run reached detailed
+routing (commit `8ca9324` flow): the global route without overflow at setup -14.8 ps and hold
++2.5 ps after a second hold round, and a detailed route with every H-tree neighbour at least the
+LEF table's 0.072 um away (runs/repairs.rst). It has no ECO stage, GDS or sign-off yet. The last routed top, built from the RTL before the repairs with
 the commit `19a0d15` flow, ended SIGNOFF FAIL in its full run before the fix stage (routing: 127
 metal-spacing markers between signal wires and the H-tree's wires; slack passed in both modes at
 every corner), and a partial run after the fix stage still read 117 such markers
