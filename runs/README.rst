@@ -818,6 +818,16 @@ reports' own lines, the cause and the fix.
      - 0
      - 
      - 9,687.7
+   * - Top after the RTL repairs, detailed route and its repair (repairs.rst)
+     - ``8ca9324``
+     - nrm_top
+     - detailed route, 0 violations after the repair; ECO stage stopped (DPL-0033)
+     - -110.0
+     - -46,379.8
+     - -38.3
+     - 
+     - 0
+     - 9,687.7
 
 Records
 -------

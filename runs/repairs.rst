@@ -220,3 +220,27 @@ markers), the fix stage's own search for signal wires nearer an H-tree wire than
 0.072 um found 14 nets, and a measure of each found every one of them diagonal to the H-tree wire,
 corner to corner, at 77.7 to 93.4 nm; every parallel gap was 0.128 um or more. The build before,
 with the rule at 0.064 um, had 80 such nets, nearly all parallel at 0.064 um.
+
+The repair's route ended with no violation. Extracted timing on the repaired route (stage
+report)::
+
+    setup at SS: WNS -110.0 ps, TNS -46379.8 ps
+    hold at FF: WNS -38.3 ps, TNS -3850.1 ps
+    router violations: 0
+    ports widened: 1
+    cells 64244: LVT 37.2%, RVT 61.5%, SLVT 1.4%
+
+The build before read -67.6 ps and -41.2 ps at the same point, which its ECO stage closed. This
+build's ECO stage balanced the top's tree (21 swaps), repaired setup by threshold-voltage swaps
+and hold with 2,951 buffers, and then stopped in legalization::
+
+    [INFO RSZ-0051] Resized 830 instances: 2 up, 0 up match, 0 down, 828 VT
+    [WARNING DPL-0005] Overlap check failed (1).
+     place14054 (BUFx10_ASAP7_75t_SL) overlaps place14033 (BUFx6f_ASAP7_75t_SL)
+    [ERROR DPL-0033] detailed placement checks failed.
+
+The stage locks every placed cell before its repairs so that only new buffers move, but the
+resizer's threshold-voltage sequence also sized two cells up (``place14033`` from BUFx5 to
+BUFx6f), and a locked, wider cell then overlaps its neighbour. The stage must let a cell whose
+footprint changed move, or undo such a step; that change and the rest of the top's run (ECO,
+patch, balance, fix, finish, views and sign-off) were not made in this session.

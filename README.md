@@ -18,7 +18,10 @@ partition with setup +4.7 ps and hold +4.4 ps (runs/repairs.rst; figures in runs
 The top has not yet been laid out to the end from the repaired RTL. Its new run reached detailed
 routing (commit `8ca9324` flow): the global route without overflow at setup -14.8 ps and hold
 +2.5 ps after a second hold round, and a detailed route with every H-tree neighbour at least the
-LEF table's 0.072 um away (runs/repairs.rst). It has no ECO stage, GDS or sign-off yet. The last routed top, built from the RTL before the repairs with
+LEF table's 0.072 um away, repaired to no violation (setup -110.0 ps and hold -38.3 ps extracted,
+before the ECO stage). Its ECO stage stopped in legalization, because the resizer's
+threshold-voltage sequence sized two locked cells up (runs/repairs.rst). It has no GDS or sign-off
+yet. The last routed top, built from the RTL before the repairs with
 the commit `19a0d15` flow, ended SIGNOFF FAIL in its full run before the fix stage (routing: 127
 metal-spacing markers between signal wires and the H-tree's wires; slack passed in both modes at
 every corner), and a partial run after the fix stage still read 117 such markers
@@ -116,7 +119,8 @@ the freeze on.
 ## Open items
 
 Misses stand in signoff/pending with their figures. The first is the top's layout from the
-repaired RTL, which has reached its clock tree and has no route, sign-off or hand-off views yet.
+repaired RTL, which is routed but stopped in its ECO stage and has no sign-off or hand-off views
+yet.
 The others are the top's size (45,759 cells at synthesis against 18,000; the merge's receive and
 item buffers), the cell total as placed, the partitions' utilization, the search partition's
 outline, and the last routed top's misses: spacing markers beside the H-tree, slews at the ends of
