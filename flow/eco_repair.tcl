@@ -72,18 +72,31 @@ set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) 0.25
 global_route -start_incremental
 set fixed {}
+set widths {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend fixed $inst
+    dict set widths [$inst getName] [[$inst getMaster] getWidth]
   }
 }
-# At the top, setup misses left by the balanced clock are repaired by threshold-voltage swaps
-# alone, which keep every cell's place and wires.
+# At the top, setup misses left by the balanced clock are repaired by threshold-voltage swaps,
+# which keep a cell's place and wires.
 if {$level eq "nrm_top"} {
   repair_timing -setup -sequence vt_swap -setup_margin 0 -repair_tns 100
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 5
+
+# The swap sequence can also size a cell up, and a locked cell that grew overlaps its neighbour
+# (DPL-0033 at the top), so such a cell may move. Its nets change pins and are routed again.
+set grown 0
+foreach inst $fixed {
+  if {[[$inst getMaster] getWidth] != [dict get $widths [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+    incr grown
+  }
+}
+puts "locked cells that changed width, free to move: $grown"
 detailed_placement
 foreach inst $fixed {
   $inst setPlacementStatus PLACED

@@ -244,3 +244,16 @@ resizer's threshold-voltage sequence also sized two cells up (``place14033`` fro
 BUFx6f), and a locked, wider cell then overlaps its neighbour. The stage must let a cell whose
 footprint changed move, or undo such a step; that change and the rest of the top's run (ECO,
 patch, balance, fix, finish, views and sign-off) were not made in this session.
+
+The ECO stage now lets a locked cell whose width changed in the repairs move in legalization
+(commit after ``8b08bd0``). Its first session, run by hand on a copy of the routed database at
+12 threads, freed the two grown cells, legalized and wrote the unrouted database for the ECO
+route::
+
+    [INFO RSZ-0051] Resized 830 instances: 2 up, 0 up match, 0 down, 828 VT
+    locked cells that changed width, free to move: 2
+    nets routed again: 7268
+
+The ECO route and the stages after it were not run. The partitions' ECO stage reads the same
+script, so its input hash changes and it runs again at their next build; no partition cell
+changes width there, since their ECO only adds hold buffers.
