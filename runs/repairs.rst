@@ -246,7 +246,7 @@ footprint changed move, or undo such a step; that change and the rest of the top
 patch, balance, fix, finish, views and sign-off) were not made in this session.
 
 The ECO stage now lets a locked cell whose width changed in the repairs move in legalization
-(commit after ``8b08bd0``). Its first session, run by hand on a copy of the routed database at
+(commit ``7aa28b5``). Its first session, run by hand on a copy of the routed database at
 12 threads, freed the two grown cells, legalized and wrote the unrouted database for the ECO
 route::
 

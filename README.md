@@ -20,8 +20,9 @@ routing (commit `8ca9324` flow): the global route without overflow at setup -14.
 +2.5 ps after a second hold round, and a detailed route with every H-tree neighbour at least the
 LEF table's 0.072 um away, repaired to no violation (setup -110.0 ps and hold -38.3 ps extracted,
 before the ECO stage). Its ECO stage stopped in legalization, because the resizer's
-threshold-voltage sequence sized two locked cells up (runs/repairs.rst). It has no GDS or sign-off
-yet. The last routed top, built from the RTL before the repairs with
+threshold-voltage sequence sized two locked cells up; from commit `7aa28b5` such cells may move,
+and the stage's first session then legalized (runs/repairs.rst). The ECO route and the later
+stages have not run, so the top has no GDS or sign-off yet. The last routed top, built from the RTL before the repairs with
 the commit `19a0d15` flow, ended SIGNOFF FAIL in its full run before the fix stage (routing: 127
 metal-spacing markers between signal wires and the H-tree's wires; slack passed in both modes at
 every corner), and a partial run after the fix stage still read 117 such markers
