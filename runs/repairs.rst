@@ -137,7 +137,7 @@ Full sign-off runs of both builds, ``-j 5`` and ``-j 4`` side by side (about 15 
      - 99.7%, 99.7%
    * - Mutants caught, all and control (bars 85% and 70%)
      - 96.7%, 95%
-     - 86.7%, 90%
+     - 86.7%, 90% (90%, 90% in the later run with the bench of commit ``f7dec19``)
 
 The mutation runs' survivors are in runs/mutants.rst.
 
@@ -257,3 +257,72 @@ route::
 The ECO route and the stages after it were not run. The partitions' ECO stage reads the same
 script, so its input hash changes and it runs again at their next build; no partition cell
 changes width there, since their ECO only adds hold buffers.
+
+The partitions' ECO stage then ran again with that script (commit ``f7dec19``; lane at 4 threads,
+search partition at 8). Neither freed a cell (``locked cells that changed width, free to move:
+0``), the stage figures equal the earlier ones (lane setup +20.8 ps and hold +9.2 ps, search
+partition +4.7 ps and +4.4 ps after its one setup swap), and each setup-swap database came out
+byte for byte as before, since the finish stage's input hash, which reads its content, did not
+change. Both partitions' full sign-off ran again on these layouts with the bench of commit
+``f7dec19`` (``-j 4`` each): SIGNOFF PASS at both, with the same slack as above; the search
+partition's mutants now read 90% and 90% (27 of 30 and 18 of 20), since the lookup chunks inside
+the overlap run catch the ``search_less`` compare.
+
+The top's stages after the route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make final_views LEVEL=nrm_top THREADS=8`` then ran the ECO stage (12 threads) and the patch,
+balance and fix stages (8 threads). Each stage's report, on its own extraction unless marked:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Router violations after each iteration
+   * - ECO: 21 balance swaps, setup swaps (830 cells), 2,951 hold buffers, 7,268 nets routed
+       again
+     - -59.8 (TNS -1,250.5)
+     - +1.7
+     - 8,650, 1,206, 903, 106, 29, 26, 2, 2, 0
+   * - Patch: 260 drivers stepped up, 12 register outputs buffered, hold and 3 boundary buffers,
+       699 nets
+     - -59.5 (TNS -1,789.5)
+     - +6.3
+     - 7,035, 608, 297, 31, 23, 23, 0
+   * - Balance: no clock swap needed (458.5 to 538.8 ps, inside the window), 216 setup swaps, 714
+       nets routed again
+     - -31.0 (resizer's estimate; -56.2 on the extraction that the fix stage read)
+     - +6.3
+     - 2,410, 125, 108, 7, 1, 1, 0
+   * - Fix: 40 step-ups, 2 buffers, 80 nets beside the H-tree freed
+     - -75.4 (TNS -1,209.6)
+     - +6.3
+     - 3,865, 248, 130, 5, 3, 3, 0
+
+Every failing path runs from ``read_pointer[0]`` of lane 0's or lane 1's receive row through the
+read select tree into ``window_data``: 919 ps of data path, every cell on it already SLVT, with
+long wires (86 ps from ``place14995`` to its 27 loads, 84.5 ps between two place buffers). The
+ECO stage's swaps had claimed -0.4 ps; the resizer times a swapped cell's nets on global-route
+estimates, which read better than the extraction here, so the swaps stopped short. The first
+trial of a repair with sizing and buffering stopped on RSZ-0074 (a net's global route reaching 2
+of its 35 pins); a second, without buffering, reached +28.6 ps on its estimate and was killed by
+the kernel for memory during its route, which ran beside the balance stage's (25 GB each, of 47).
+
+A third trial on a copy of the ECO database, without buffering or cloning, read the extraction
+again after each round of the repair, since sizing and pin swaps keep every net's pins: -3.8,
+-1.0, -0.2 and 0.0 ps after its four rounds (from -59.8 ps). The same repair was then run once after the
+fix stage, on the build's own database (flow/trials/setup_repair.tcl, outside the flow; it aims
+5 ps above zero and stops once the extraction read again reaches zero). Its first round sized 17
+cells up, swapped 33 to SLVT and swapped pins on 4, and read +2.3 ps on the fix stage's extraction
+read again (+5.1 ps on the estimate); 33 hold buffers followed. Legalization moved 44 cells by at
+most 2.7 um, and 94 nets were routed again (1,037, 112, 51, 13, 12 and 0 violations). On the new
+extraction setup at SS read -104.0 ps (TNS -659.1 ps), hold at FF +6.4 ps. The worst path now
+starts at lane 0's ``read_pointer[0]``, and its two long nets grew: 130.3 to 129.4 ps into
+``place14030`` (unchanged), but 72.6 to 175.5 ps, slew 218.6 to 526.8 ps, from ``place12559``
+into ``place12558``, a 46 fF single-load net whose load was sized up from BUFx6f to BUFx12f and
+which was routed again. The trial was therefore not taken into the flow: a repair that moves a
+pin of such a net must keep its wire, or buffer it. The top's finish stage starts from the fix
+stage's database, as before.
+
