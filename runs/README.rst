@@ -828,6 +828,76 @@ reports' own lines, the cause and the fix.
      - 
      - 0
      - 9,687.7
+   * - Partitions' ECO stage again with the commit ``7aa28b5`` script (repairs.rst)
+     - ``f7dec19``
+     - nrm_lane, nrm_search
+     - setup swap; no cell freed; databases byte for byte as before
+     - +20.8, +4.7
+     - 0
+     - +9.2, +4.4
+     - 
+     - 0 violations
+     - 4,458.3, 4,809.3
+   * - Partitions' full sign-off with the bench of commit ``f7dec19`` (repairs.rst)
+     - ``f7dec19``
+     - nrm_lane, nrm_search
+     - SIGNOFF PASS at both; search mutants 90% and 90%
+     - +18.992, +4.662
+     - 
+     - +9.209, +4.404
+     - 
+     - 0 markers
+     - 4,458.3, 4,809.3
+   * - Top after the RTL repairs, ECO stage (repairs.rst)
+     - ``f7dec19``
+     - nrm_top
+     - ECO route in one session; 2,951 hold buffers, 7,268 nets
+     - -59.8
+     - -1,250.5
+     - +1.7
+     - 
+     - 0 violations
+     - 9,952.7
+   * - Top after the RTL repairs, patch, balance and fix (repairs.rst)
+     - ``f7dec19``
+     - nrm_top
+     - fix stage's route; 2 nets over the slew limit
+     - -75.4
+     - -1,209.6
+     - +6.3
+     - 
+     - 0 violations
+     - 9,966.6
+   * - Top setup repair by sizing after the fix stage, trial (repairs.rst)
+     - ``5ad105c`` (flow/trials/setup_repair.tcl)
+     - nrm_top
+     - +2.3 ps on the extraction read again, then its route; not taken into the flow
+     - -104.0
+     - -659.1
+     - +6.4
+     - 
+     - 0 violations
+     - 9,969.6
+   * - Top after the RTL repairs, finish and views; clock report, check-metrics, flat timing (repairs.rst)
+     - ``f7dec19``
+     - nrm_top
+     - tap spread 7.8 ps, insertion 540.0 ps, skew 81.4 ps; hold buffers 10.89%; flat setup -75.4 ps, flat hold +4.3 ps at FF; ``clk`` partly unannotated
+     - -75.4
+     - -1,209.6
+     - +6.3
+     - 
+     - 
+     - 9,966.6
+   * - Top full sign-off after the RTL repairs (repairs.rst)
+     - ``f7dec19``
+     - nrm_top
+     - SIGNOFF FAIL: 21 passed (drc among them); failed: routing (clk open, 132 spacing markers), lvs (clk open), parasitics (clk), slack (setup), clocks (slew, port skew); open: size, ir, electrical
+     - -75.38
+     - -1,210
+     - +6.345
+     - 
+     - 0 markers
+     - 9,966.6
 
 Records
 -------
@@ -858,7 +928,9 @@ Records
 - rebuild_check.rst: the partitions' global route rerun from the committed scripts, and the
   stages' thread counts.
 - repairs.rst: the three RTL faults and their bench runs, the partitions' hold budgets, the
-  partitions' layouts and full sign-off runs after them, the setup swaps, and the top's new run.
+  partitions' layouts and full sign-off runs after them, the setup swaps, the top's new run through
+  every stage, the setup repair trial by sizing, and the top's full sign-off with the open on
+  ``clk``.
 - signoff.csv: the figures of the last recorded sign-off run of each level, written by
   ``signoff run ... --record``.
 - pictures/: layout pictures of each level.

@@ -326,3 +326,66 @@ which was routed again. The trial was therefore not taken into the flow: a repai
 pin of such a net must keep its wire, or buffer it. The top's finish stage starts from the fix
 stage's database, as before.
 
+Finish, views and the top's full sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The finish stage and the hand-off views then ran from the fix stage's database (commit
+``f7dec19`` flow). The finish stage's report reads setup at SS -75.4 ps (TNS -1,209.6 ps), hold at
+FF +6.3 ps, 67,970 cells, 9,966.6 um2 of cell area. The own checks on the final databases:
+
+::
+
+  make clock-report:   tap spread at SS 7.8 ps, insertion delay 540.0 ps, skew 81.4 ps (all PASS)
+  make check-metrics:  top hold buffers 14,895, 10.89% (FAIL, under 10%); SLVT 2.85%; channels
+                       9.91 to 9.95 um; whole design 8.98% hold buffers
+  make flat-timing:    func SS setup -75.4 ps (TNS -1,246.5 ps), hold +9.6 ps; func FF setup
+                       +157.9 ps, hold +4.3 ps; shift SS hold +16.4 ps, shift FF hold +4.3 ps;
+                       every run: FAIL 1 nets without parasitics (clk, partly unannotated)
+  make ir-report:      VDD 1.471% at (36.80, 194.67) um, VSS 1.578% at (9.23, 187.38) um (FAIL,
+                       at most 1.4%; estimates, SRAM power)
+
+The top's full sign-off run (``signoff run signoff/nrm_top.toml -j 10 --record``), its failing
+checks as printed:
+
+::
+
+  OPEN  size         fail cells: 42574 cells (at most 18000), buffers and ties aside
+  FAIL  parasitics   1 of 69434 loaded nets have no or partial parasitics (unrouted or open?): clk
+  OPEN  electrical   slew/func/SS: 18 pins over; worst place14032/A 0.4192 ns (at most 0.32)
+  FAIL  slack        setup/func/SS: -0.07538 ns (at least 0), ...read_pointer[0]... to
+                     u_merge.window_data[871]; 141 of 39914 endpoints miss, by 1.21 ns in all
+  FAIL  clocks       port_skew/func/TT/clk: 0.046916 ns (at most 0.046875); FF 0.053503 ns;
+                     slew/func/TT: 279.84 ps (at most 60); 495 of 12528 pins over
+  FAIL  lvs          opens: clk (port clk on M7 at 146.768 0.200 um does not reach htree_root/A)
+  OPEN  ir           drop/VDD: 7.3057 % (at most 1.4), 51.1 mV at u_search; drop/VSS: 7.126 %
+  FAIL  routing      opens: clk; rules/Metal_Spacing/M6: 126; rules/Metal_Spacing/M7: 6
+
+The verdict::
+
+  SIGNOFF FAIL nrm_top (not signed off): 21 passed; failed: routing, lvs, parasitics, slack,
+  clocks; open: size, ir, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Lock, bench, design, coverage, mutants (survivors in runs/mutants.rst), gatesim, equiv, rtl,
+structure, crossings, placement, macros, grid, power (199.72 mW, an estimate), drc (222 of the
+die's 1,110 windows), corners, sdc, constrained, exceptions, levels and goals passed,
+and the other 29 slack items, hold among them (+6.345 ps at FF). The run took about 55 minutes at
+``-j 10``, 53 of them in DRC.
+
+The open on ``clk`` is the gravest finding. The net's wire joins the H-tree's first two buffers
+(``htree_root`` and ``htree_top_feed``) but does not reach the port. Each stage's database written
+as DEF shows where it broke: after the route repair the M7 wire ran from the widened pin up to
+y = 6.608 um; after the ECO stage's route it stops at y = 0.528 um, with a jog down to M5 beside
+the pin, and the rest of the M7 run is gone. The router counted no violation in that session, and
+no stage checks that every pin of a net is reached, so the later stages kept the cut wire, and the
+extraction warned only from the patch stage on (RCX-0114, the wire does not start from a
+terminal). Static timing joins the port to the buffers by the netlist, so the slack figures do not
+show it. The stage scripts need such a check, and the net must be routed again.
+
+The metal-spacing markers stand between signal wires and the H-tree's wires (126 on M6, 6 on M7),
+although the tree stage gives the rule the LEF table's 0.072 um; the fix stage's own search
+found 80 signal nets nearer than that to an H-tree wire and routed them again, and no search ran
+after its route; the pending row's name did not match the check's item
+names (``rules/Metal_Spacing/M6``), which the check reported, and is corrected. All 18 slew pins at
+SS lie on two nets, 17 on ``net14033`` (a BUFx24 with 35 loads) and 1 on ``net13716``, the two
+that the fix stage counted over the limit and could not mend.
+

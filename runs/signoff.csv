@@ -38,21 +38,21 @@ nrm_search,synth_cells,31402
 nrm_search,timed_endpoints,25214
 nrm_search,wire_length_um,268050
 nrm_top,bench_backtoback_bytes_per_cycle,31.293
-nrm_top,bench_cycles,6031
+nrm_top,bench_cycles,6047
 nrm_top,bench_list_bytes_per_cycle,32
 nrm_top,bench_runend_bytes_per_cycle,32
-nrm_top,bench_stream_end_ns,4160.5
-nrm_top,bench_stream_start_ns,92.4
-nrm_top,cell_area_um2,10023.5
-nrm_top,core_area_um2,105315
-nrm_top,die_area_um2,106728
-nrm_top,excepted_endpoints,26044
+nrm_top,bench_stream_end_ns,4175.5
+nrm_top,bench_stream_start_ns,107.4
+nrm_top,cell_area_um2,9966.57
+nrm_top,core_area_um2,105373
+nrm_top,die_area_um2,106787
+nrm_top,excepted_endpoints,26086
 nrm_top,exceptions,19
-nrm_top,hold_slack_ns,0.006429
+nrm_top,hold_slack_ns,0.006345
 nrm_top,max_delays_ns,20.3125
 nrm_top,period_ns,0.9375
-nrm_top,power_mw,197.946
-nrm_top,setup_slack_ns,0.000284
-nrm_top,synth_cells,45471
-nrm_top,timed_endpoints,67836
-nrm_top,wire_length_um,924418
+nrm_top,power_mw,199.717
+nrm_top,setup_slack_ns,-0.07538
+nrm_top,synth_cells,45759
+nrm_top,timed_endpoints,67891
+nrm_top,wire_length_um,898455

@@ -20,19 +20,25 @@ byte for byte, and both full runs were repeated with the bench of commit `f7dec1
 PASS (figures in runs/signoff.csv).
 
 The top was laid out to GDS and hand-off views with the commit `f7dec19` flow. Its full sign-off
-run of that layout ends **SIGNOFF FAIL** (runs/repairs.rst):
+run of that layout ends **SIGNOFF FAIL**: 21 checks pass, DRC among them (runs/repairs.rst). It
+fails on:
 
+- lvs, routing and parasitics: `clk` is open between its port and the H-tree's first two
+  buffers. The ECO stage's route cut its M7 wire above the pin without counting a violation, and
+  no stage checks that every pin of a net is reached;
 - slack: setup at SS in functional mode misses by 75.4 ps at 141 endpoints, every one on a path
   from a merge receive row's `read_pointer[0]` through its read select tree into `window_data`;
   hold passes in both modes at every corner;
-- parasitics: the wire of `clk` from its port to the H-tree's first buffers starts on M3 without a
-  terminal, and the extraction leaves that net partly unannotated;
-- misses that stand in signoff/pending: the top's size, slews at the ends of long nets, and the
-  rows below.
+- clocks: clock slews on the top's own tree, and port skew 0.04 to 6.6 ps over its bound at one
+  or two registers;
+- routing also reads 132 metal-spacing markers beside the H-tree's wires; the top's size, slews on
+  two long nets and the IR check stand in signoff/pending.
 
 A setup repair by sizing after the fix stage (flow/trials/setup_repair.tcl, outside the flow)
 reached +2.3 ps on the fix stage's extraction, but its route of the changed nets gave -104.0 ps,
-so it was not taken into the flow.
+so it was not taken into the flow. No ECO or metal-change script of the earlier builds was
+retired with this layout: each still runs in the flow, and the patch stage's H-tree widening
+found nothing to widen here.
 
 Sign-off's IR check puts each partition's current at the centre of each of its supply straps, so
 its IR row at the top is a `tool:` row, and the project's own check (`make ir-report`, current
@@ -68,12 +74,13 @@ the top's of the commit `f7dec19` flow, whose full sign-off run is named "top si
 | SLVT share | at most 35% of cells | 0.78% (lane), 1.20% (search), 2.85% (top) | `make check-metrics` on the final databases |
 | Flat timing, SS and FF, both modes | met | func at SS: setup -75.4 ps (TNS -1,246.5 ps; missed), hold +9.6 ps; func at FF: setup +157.9 ps, hold +4.3 ps; shift hold +16.4 ps at SS and +4.3 ps at FF. Every run also fails on `clk`, whose wire is partly unannotated | `make flat-timing`, runs/repairs.rst |
 | Detailed route, top | no violation | 0 after each stage's route (route repair, ECO, patch, balance, fix) | runs/repairs.rst |
-| Routing rules, top | no violation | 127 metal-spacing markers on M6 and M7 between signal wires and the H-tree's wires at 0.064 um, against the LEF's 0.072 um, in the full run before the fix stage; 117 after it (the route laid the freed nets at 0.064 um again; failed) | runs/top_route.rst, `signoff run` |
-| Setup and hold at SS and FF, `nrm_top` routed | met | sign-off slack passes in both modes at every corner on the merged flow's build before the fix stage: setup at SS +0.284 ps, hold at FF +6.429 ps (commit `5d43340`); also on the commit `698feaa` build | runs/top_route.rst, `signoff run` |
-| Static IR drop, top | at most 1.4% | `make ir-report` (stands in for sign-off's `tool:` row) after the fix stage, bump array centred (42 bumps a rail): 1.410% on VDD, 1.571% on VSS (missed); before the fix stage 1.423% and 1.576% (1.338% and 2.315% with the earlier array of 42 and 35 bumps), worst at the broadcast's inverters in the west strip; 5.47% and 7.85% on the commit `698feaa` build (estimates, SRAM power). Sign-off's check reads 6.945% and 6.775% with each partition's current at its straps' centres | runs/top_route.rst, `make ir-report`, `signoff run` |
-| DRC, top | no marker | passes in the full sign-off run of the merged flow's build (222 of 1,110 windows; commit `5d43340`) and of the commit `698feaa` build | runs/top_route.rst, `signoff run` |
-| Slew at SS, top | Liberty's limits | after the fix stage: 2 pins over at SS, worst 0.366 ns, 1 at TT and 1 at FF (partial sign-off run; missed). Before it: 28 pins over at SS, worst 0.406 ns, on 15 nets, the far ends of long nets that the patch never judged. Commit `698feaa` build: 7 pins over, worst 0.336 ns | runs/top_route.rst, `signoff run` |
-| Clock slew at TT, top | at most 60 ps | merged flow's build: 445 of 12,517 clock pins over, worst 180.3 ps (full run, commit `5d43340`); commit `698feaa` build: 422 over, worst 210.3 ps; on the top's own tree (missed) | runs/top_route.rst, `signoff run` |
+| Routing rules, top | no violation, no open | 132 metal-spacing markers between signal wires and the H-tree's wires (126 on M6, 6 on M7), and `clk` open from its port (failed) | top sign-off, runs/repairs.rst |
+| Setup and hold at SS and FF, `nrm_top` routed | met | setup at SS in functional mode -75.4 ps at 141 of 39,914 endpoints, 1.21 ns in all (missed); the other 29 slack items pass, hold among them (the stage report reads hold at FF +6.3 ps) | top sign-off, runs/repairs.rst |
+| Static IR drop, top | at most 1.4% | `make ir-report` (stands in for sign-off's `tool:` row) on the final database: 1.471% on VDD, 1.578% on VSS, worst near the west edge (missed; estimates, SRAM power). Sign-off's check reads 7.306% and 7.126% with each partition's current at its straps' centres | `make ir-report`, top sign-off |
+| DRC, top | no marker | passes (222 of the die's 1,110 windows) | top sign-off |
+| Slew at SS, top | Liberty's limits | 18 pins over 0.32 ns at SS, worst `place14032/A` 0.419 ns; 18 at TT and 19 at FF, worst 0.431 and 0.452 ns, in both modes (missed) | top sign-off |
+| Clock slew at TT, top | at most 60 ps | 495 of 12,528 clock pins over, worst 279.8 ps at `u_control.u_node.mode_value[25]`; on the top's own tree (missed) | top sign-off |
+| Clock arrival at ports, top | within 46.875 ps of the mean | 46.9 ps at TT and 53.5 ps at FF, at `u_merge.g_lane[0].u_receive.g_row[0].stored[294]` (1 and 2 of 1,131 port registers; missed) | top sign-off |
 
 Figures resting on the SRAMs' timing or power are estimates, because the SRAMs have a typical view
 only and carry a 10% derate.
@@ -120,18 +127,18 @@ the freeze on.
 
 ## Open items
 
-Misses stand in signoff/pending with their figures. The first is the top's layout from the
-repaired RTL, which is routed but stopped in its ECO stage and has no sign-off or hand-off views
-yet.
-The others are the top's size (45,759 cells at synthesis against 18,000; the merge's receive and
-item buffers), the cell total as placed, the partitions' utilization, the search partition's
-outline, and the last routed top's misses: spacing markers beside the H-tree, slews at the ends of
-two long nets, clock slews on the top's own tree, an IR drop of 1.410% on `VDD` and 1.571% on `VSS`
-(the project's own check), hold buffers over 10% (10.75%) and flat hold at FF 1.2 ps short at four
-input ports. The tree builder's long groups in the narrow channels give the clock slews, and
-bounding the groups broke hold between neighbouring rows, so that fix is still open. The IR drop's
-worst points lie at the broadcast's large inverters at the west strip's edge, so the rest of the
-fix is in the top's own grid there. Sign-off's IR check puts a hardened partition's current at the
-centre of each of its supply straps; this is a limit of the command, so the row starts with
-`tool:`, and `make ir-report`, which draws the current along the straps, stands in. `make signoff`
-has not yet run from a clean build to its end.
+Misses stand in signoff/pending with their figures. In the top's layout from the repaired RTL, `clk`
+is open between its port and the H-tree, cut by the ECO stage's route; the stage scripts need a
+check that every pin of a net is reached, and the net must be routed again. The top also misses
+setup at SS by 75.4 ps on the merge's receive-row reads. A repair that sizes cells on those paths
+must keep the long nets' wires or buffer them (flow/trials/setup_repair.tcl shows the route of a
+sized net's load losing 103 ps). The others are the top's size (45,759 cells at synthesis against
+18,000; the merge's receive and item buffers), the cell total as placed, the partitions'
+utilization, the search partition's outline, slews at the ends of long nets, clock slews and port
+skew on the top's own tree, hold buffers over 10% at the top (10.89%), metal-spacing markers beside
+the H-tree's wires, and the IR drop at the top. The tree builder's long groups in the narrow
+channels give the clock slews, and bounding the groups broke hold between neighbouring rows, so that
+fix is still open. Sign-off's IR check puts a hardened partition's current at the centre of each of
+its supply straps; this is a limit of the command, so the row starts with `tool:`, and `make
+ir-report`, which draws the current along the straps, stands in. `make signoff` has not yet run from
+a clean build to its end.
