@@ -154,7 +154,7 @@ $(OUT)/eco.hash $(OUT)/6_4_eco.odb: private HOLD_MARGIN := $(ECO_HOLD_MARGIN)
 # register outputs and hold (flow/eco_patch_hold.tcl), then the route in sessions as in the ECO
 # stage (flow/route_patch.tcl). It runs at 8 threads, whatever THREADS the make was given.
 ifeq ($(LEVEL),nrm_top)
-FINISH_FROM := 6_9_size
+FINISH_FROM := 6_10_slew
 PATCH_THREADS := 8
 PATCH_OPENROAD := openroad -no_init -no_splash -exit -threads $(PATCH_THREADS)
 $(OUT)/patch.hash: $(OUT)/6_4_eco.odb FORCE
@@ -277,6 +277,44 @@ $(OUT)/6_9_size.odb: $(OUT)/size.hash
 	rm -f $(OUT)/6_9_size.failed.odb $(OUT)/reports/6_9_size*.timing.txt
 	openroad -no_init -no_splash -exit -threads $(CLOSE_THREADS) -log $(OUT)/logs/6_9_size.log flow/close_size.tcl
 $(OUT)/6_9_size.odb: private override export THREADS = $(CLOSE_THREADS)
+
+# Clock slews at the registers and the last data slews, on the sizing stage's extraction, with the
+# changed nets routed again (flow/close_slew.tcl); then setup and hold on the route's extraction,
+# mended by threshold-voltage swaps (flow/close_slew_hold.tcl). The leaves mended are listed in flow/slew_leaves.txt, which
+# flow/trials/slew_choose.py wrote from a trial of the stage with SLEW_LEAF_MODE=chain. Targets in
+# ps at SS; the clock check's limit is 60 ps at TT, where clock slews read about 10% lower.
+SLEW_CLOCK_TARGET := 55
+SLEW_LEAF_LINK := 10
+SLEW_LEAF_SPAN := 40
+SLEW_LEAF_NEAR := 20
+SLEW_LEAF_CHOICES := flow/slew_leaves.txt
+SLEW_DATA_TARGET := 304
+SLEW_DATA_ROOM := 25
+export SLEW_CLOCK_TARGET SLEW_LEAF_LINK SLEW_LEAF_SPAN SLEW_LEAF_NEAR SLEW_LEAF_CHOICES SLEW_DATA_TARGET \
+  SLEW_DATA_ROOM
+$(OUT)/slew.hash: $(OUT)/6_9_size.odb FORCE
+	@$(STAMP) $@ $< $(OUT)/6_9_size.spef flow/setup.tcl flow/stage_figures.tcl flow/patch_common.tcl flow/fix_common.tcl \
+	  flow/net_check.tcl flow/htree_spacing.tcl flow/route_common.tcl flow/slew_route.tcl flow/close_slew.tcl \
+	  $(SLEW_LEAF_CHOICES) $(CONSTRAINTS) $(FINAL_PARTITION_VIEWS) \
+	  --setting ROUTING_LAYERS=$(ROUTING_LAYERS) --setting CLOCK_LAYERS=$(CLOCK_LAYERS) \
+	  --setting SLEW_CLOCK_TARGET=$(SLEW_CLOCK_TARGET) --setting SLEW_LEAF_LINK=$(SLEW_LEAF_LINK) \
+	  --setting SLEW_LEAF_SPAN=$(SLEW_LEAF_SPAN) --setting SLEW_LEAF_NEAR=$(SLEW_LEAF_NEAR) \
+	  --setting SLEW_DATA_TARGET=$(SLEW_DATA_TARGET) --setting SLEW_DATA_ROOM=$(SLEW_DATA_ROOM)
+
+$(OUT)/6_10_slew.routed.odb $(OUT)/6_10_slew.spef &: $(OUT)/slew.hash
+	rm -f $(OUT)/6_10_slew.failed.odb $(OUT)/reports/6_10_slew*.timing.txt
+	openroad -no_init -no_splash -exit -threads $(CLOSE_THREADS) -log $(OUT)/logs/6_10_slew.log flow/close_slew.tcl
+$(OUT)/6_10_slew.routed.odb $(OUT)/6_10_slew.spef: private override export THREADS = $(CLOSE_THREADS)
+
+$(OUT)/slew_hold.hash: $(OUT)/6_10_slew.routed.odb FORCE
+	@$(STAMP) $@ $< $(OUT)/6_10_slew.spef flow/setup.tcl flow/stage_figures.tcl flow/patch_common.tcl \
+	  flow/close_slew_hold.tcl $(CONSTRAINTS) $(FINAL_PARTITION_VIEWS) --setting ROUTING_LAYERS=$(ROUTING_LAYERS) \
+	  --setting CLOCK_LAYERS=$(CLOCK_LAYERS) --setting CLOSE_SWAP_MARGIN=$(CLOSE_SWAP_MARGIN) \
+	  --setting CLOSE_SWAP_SETUP_ROOM=$(CLOSE_SWAP_SETUP_ROOM)
+
+$(OUT)/6_10_slew.odb: $(OUT)/slew_hold.hash
+	openroad -no_init -no_splash -exit -threads $(CLOSE_THREADS) -log $(OUT)/logs/6_10_slew_hold.log flow/close_slew_hold.tcl
+$(OUT)/6_10_slew.odb: private override export THREADS = $(CLOSE_THREADS)
 else
 # Setup misses left by the ECO's route, repaired by threshold-voltage swaps on its extraction
 $(OUT)/setup_swap.hash: $(OUT)/6_4_eco.odb FORCE
