@@ -982,6 +982,47 @@ reports' own lines, the cause and the fix.
      - 0 markers
      - 9,944.7
 
+   * - Top slew stage, trial 1: all 64 slow clock leaves buffered, clock gate clones sized (top_slew.rst)
+     - an earlier form of ``5378557``
+     - nrm_top
+     - 94 buffers; register clock pins over 60 ps at SS 9, worst 69.5 ps; hold broken at 316 endpoints; not kept
+     - -4.9
+     - 
+     - -51.0
+     - 
+     - 0 violations
+     - 
+   * - Top slew stage: 11 chosen leaves, lane 1's in_data[23] far loads (top_slew.rst)
+     - ``5378557``
+     - nrm_top
+     - 13 buffers, 27 nets routed again; 0 open nets; clock pins over 60 ps at SS 411, worst 182.2 ps; five hold swaps
+     - +9.9
+     - 0
+     - +1.6
+     - 
+     - 0 violations
+     - 9,946.7
+   * - Top after the slew stage, finish and views; clock report, check-metrics, flat timing, IR, scan shift (top_slew.rst)
+     - ``5378557``
+     - nrm_top
+     - tap spread 4.1 ps, insertion 539.8 ps, skew 83.1 ps; hold buffers 10.70%; flat setup +4.7 ps, flat hold +3.1 ps at FF; IR 1.357% and 1.372%; 64 of 64 chains shift
+     - +9.9
+     - 0
+     - +1.6
+     - 
+     - 
+     - 9,946.7
+   * - Top full sign-off after the slew stage (top_slew.rst)
+     - ``5378557``
+     - nrm_top
+     - SIGNOFF OPEN: 24 passed, none failed; open: size, routing (14 spacing markers), ir (tool:), clocks (365 slew pins, worst 177.6 ps; port skew), electrical (net14033 at TT and FF)
+     - +9.924
+     - 0
+     - +2.504
+     - 
+     - 0 markers
+     - 9,946.7
+
 Records
 -------
 
@@ -1017,6 +1058,8 @@ Records
 - top_close.rst: the open on ``clk`` and the open-net check of the route stages, the spacing
   markers beside the H-tree, the closing ECO's raised nets, hold buffers, straps and swaps, the
   sizing stage, and the top's full sign-off runs after them.
+- top_slew.rst: the slew stage after the sizing stage, its trial and the choice of clock leaves,
+  the top's checks and sign-off after it, and the trace of the spacing markers to router patches.
 - signoff.csv: the figures of the last recorded sign-off run of each level, written by
   ``signoff run ... --record``.
 - pictures/: layout pictures of each level.

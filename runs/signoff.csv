@@ -43,16 +43,16 @@ nrm_top,bench_list_bytes_per_cycle,32
 nrm_top,bench_runend_bytes_per_cycle,32
 nrm_top,bench_stream_end_ns,4175.5
 nrm_top,bench_stream_start_ns,107.4
-nrm_top,cell_area_um2,9944.74
+nrm_top,cell_area_um2,9946.67
 nrm_top,core_area_um2,105373
 nrm_top,die_area_um2,106787
 nrm_top,excepted_endpoints,26086
 nrm_top,exceptions,19
-nrm_top,hold_slack_ns,0.001371
+nrm_top,hold_slack_ns,0.002504
 nrm_top,max_delays_ns,20.3125
 nrm_top,period_ns,0.9375
-nrm_top,power_mw,199.534
-nrm_top,setup_slack_ns,0.011897
+nrm_top,power_mw,199.545
+nrm_top,setup_slack_ns,0.009924
 nrm_top,synth_cells,45759
 nrm_top,timed_endpoints,67891
-nrm_top,wire_length_um,897390
+nrm_top,wire_length_um,897404

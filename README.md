@@ -19,27 +19,34 @@ the lane with setup +19.0 ps and hold +9.2 ps, the search partition with setup +
 byte for byte, and both full runs were repeated with the bench of commit `f7dec19`, again SIGNOFF
 PASS (figures in runs/signoff.csv).
 
-The top was laid out to GDS and hand-off views with the commit `547aa44` flow, from the same RTL
-and partitions. That flow ends with a closing ECO after the fix stage and a sizing stage after it
-(runs/top_close.rst). The closing ECO routes the long nets of the setup paths within 40 ps at SS
-again on M4 to M7, routes `clk` again from its port, takes out 300 hold buffers with slack to
-spare, routes the signal nets beside the H-tree again beside blockages, adds three supply straps
-where the static IR drop was worst, and swaps threshold voltages on its extraction. The sizing
-stage sizes six cells whose SLVT drivers carry heavily loaded nets and routes their nets again.
-Every route stage now ends with a check that every net's wire joins all its pins, which routes an
-open net once more and otherwise fails the stage. The top's full sign-off run of that layout ends
-**SIGNOFF OPEN**: no check fails, and the open ones are the rows of signoff/pending. `clk` reaches
-both H-tree buffers, so lvs, parasitics and the routing opens pass, and slack passes at every
-corner in both modes (setup at SS +11.9 ps, hold at FF +1.371 ps). It is not signed off because of:
+The top was laid out to GDS and hand-off views with the commit `5378557` flow, from the same RTL
+and partitions. That flow ends with a closing ECO after the fix stage, a sizing stage and a slew
+stage (runs/top_close.rst, runs/top_slew.rst). The closing ECO routes the long nets of the setup
+paths within 40 ps at SS again on M4 to M7, routes `clk` again from its port, takes out 300 hold
+buffers with slack to spare, routes the signal nets beside the H-tree again beside blockages, adds
+three supply straps where the static IR drop was worst, and swaps threshold voltages on its
+extraction. The sizing stage sizes six cells whose SLVT drivers carry heavily loaded nets. The
+slew stage gives the register groups of eleven slow clock leaves a buffer each at their registers,
+chosen where the later clock fits inside their hold slack, and the far loads of one register's
+net a buffer beside it; five threshold swaps then restore hold. Every route stage ends with a check
+that every net's wire joins all its pins, which routes an open net once more and otherwise fails
+the stage. The top's full sign-off run of that layout ends **SIGNOFF OPEN**: no check fails, and the
+open ones are the rows of signoff/pending. lvs, parasitics and the routing opens pass, and slack
+passes at every corner in both modes (setup at SS +9.924 ps, hold at FF +2.504 ps). It is not
+signed off because of:
 
-- routing: 14 metal-spacing markers on M6 beside the H-tree's wires (132 before the closing ECO);
-- clocks: 470 clock pins over the 60 ps slew limit at TT, worst 259.0 ps on the receive rows'
-  gated leaves, and port skew 1.2 to 7.6 ps over its bound at two registers;
-- electrical: slews on two nets (3 pins at SS, worst 0.336 ns);
+- routing: 14 metal-spacing markers on M6 beside the H-tree's wires, each at a patch that the
+  router added beside a via (132 before the closing ECO);
+- clocks: 365 clock pins over the 60 ps slew limit at TT, worst 177.6 ps on the receive rows'
+  gated leaves, and port skew 0.6 to 7.2 ps over its bound at two registers;
+- electrical: slews on one net at TT and FF (1 and 9 pins, worst 0.333 ns); none at SS;
 - the top's size, and the IR check, whose row starts with `tool:`.
 
 No ECO or metal-change script was retired with this layout. flow/trials/setup_repair.tcl, a
-sizing trial outside the flow, runs at commit `f7dec19`.
+sizing trial outside the flow, runs at commit `f7dec19`. flow/trials/slew_measure.tcl and
+flow/trials/slew_choose.py, which chose the slew stage's leaves (flow/slew_leaves.txt) from a trial
+of that stage, and flow/trials/marker_patches.py, which traces sign-off's spacing markers to router
+patches, run at commit `5378557`; none of them is part of the build or CI.
 
 Sign-off's IR check puts each partition's current at the centre of each of its supply straps, so
 its IR row at the top is a `tool:` row, and the project's own check (`make ir-report`, current
@@ -50,7 +57,7 @@ above (see below).
 ## Targets and results
 
 Every row is of the layouts from the repaired RTL: the partitions' of the commit `b002b35` flow,
-the top's of the commit `547aa44` flow, whose full sign-off run is named "top sign-off" below.
+the top's of the commit `5378557` flow, whose full sign-off run is named "top sign-off" below.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -69,19 +76,19 @@ the top's of the commit `547aa44` flow, whose full sign-off run is named "top si
 | Channels between partitions | at most 10 um | 9.91 to 9.96 um | `make check-metrics` on the placed top |
 | Cells, all levels | about 110,000 as placed | 195,521 as placed: 24,823 a lane, 36,065 search, 60,164 top (missed) | each level's detailed placement, commit `b002b35` flow |
 | Utilization of the partitions | 56% | floorplan 55.3% lane, 55.3% search; routed lane 62.5%, routed search 58.7% (missed) | `make check-metrics`, commit `b002b35` builds |
-| Tap arrival spread at SS | at most 20 ps | 8.8 ps, flat, on the final databases (top and partitions extracted) | `make clock-report`, runs/top_close.rst |
-| Insertion delay, skew | at most 595 ps, 100 ps | 547.5 ps and 83.6 ps (met); sign-off's port skew misses at TT and FF (below) | `make clock-report`, top sign-off |
-| Hold buffers | under 10% of cell area | 9.71% (lane), 2.28% (search), 10.70% (top: 14,595 buffers, 1,064.0 of 9,944.7 um2; missed); 8.92% of the whole design | `make check-metrics` on the final databases |
+| Tap arrival spread at SS | at most 20 ps | 4.1 ps, flat, on the final databases (top and partitions extracted) | `make clock-report`, runs/top_slew.rst |
+| Insertion delay, skew | at most 595 ps, 100 ps | 539.8 ps and 83.1 ps (met); sign-off's port skew misses at TT and FF (below) | `make clock-report`, top sign-off |
+| Hold buffers | under 10% of cell area | 9.71% (lane), 2.28% (search), 10.70% (top: 14,595 buffers, 1,064.0 of 9,946.7 um2; missed); 8.92% of the whole design | `make check-metrics` on the final databases |
 | SLVT share | at most 35% of cells | 0.78% (lane), 1.20% (search), 2.78% (top) | `make check-metrics` on the final databases |
-| Flat timing, SS and FF, both modes | met | func at SS: setup +4.7 ps, hold +8.5 ps; func at FF: setup +249.6 ps, hold +1.2 ps; shift hold +16.4 ps at SS and +4.1 ps at FF; every net annotated | `make flat-timing`, runs/top_close.rst |
-| Detailed route, top | no violation | 0 after each stage's route (route repair, ECO, patch, balance, fix, closing ECO, sizing); every route stage ends with the open-net check | runs/top_close.rst |
-| Routing rules, top | no violation, no open | 14 metal-spacing markers on M6 between signal wires and the H-tree's wires (missed; 132 before the closing ECO); no open net | top sign-off, runs/top_close.rst |
-| Setup and hold at SS and FF, `nrm_top` routed | met | setup at SS +11.9 ps, hold at FF +1.371 ps; all 30 slack items pass | top sign-off, runs/top_close.rst |
+| Flat timing, SS and FF, both modes | met | func at SS: setup +4.7 ps, hold +8.4 ps; func at FF: setup +252.5 ps, hold +3.1 ps; shift hold +16.4 ps at SS and +3.0 ps at FF; every net annotated | `make flat-timing`, runs/top_slew.rst |
+| Detailed route, top | no violation | 0 after each stage's route (route repair, ECO, patch, balance, fix, closing ECO, sizing, slew); every route stage ends with the open-net check | runs/top_close.rst, runs/top_slew.rst |
+| Routing rules, top | no violation, no open | 14 metal-spacing markers on M6 between signal wires and the H-tree's wires, each at a router patch beside a via (missed; 132 before the closing ECO); no open net | top sign-off, runs/top_slew.rst |
+| Setup and hold at SS and FF, `nrm_top` routed | met | setup at SS +9.924 ps, hold at FF +2.504 ps; all 30 slack items pass | top sign-off, runs/top_slew.rst |
 | Static IR drop, top | at most 1.4% | `make ir-report` (stands in for sign-off's `tool:` row) on the final database: 1.357% on VDD, 1.372% on VSS (met; estimates, SRAM power). Sign-off's check reads 7.306% and 7.120% with each partition's current at its straps' centres | `make ir-report`, top sign-off |
-| DRC, top | no marker | passes (222 of the die's 1,110 windows, 258 rules) | top sign-off |
-| Slew at SS, top | Liberty's limits | 3 pins over 0.32 ns at SS, worst `u_merge.g_lane[0].u_receive.g_row[0].stored[31]/SI` 0.336 ns; 1 at TT (0.321 ns) and 9 at FF (0.333 ns), in both modes (missed) | top sign-off |
-| Clock slew at TT, top | at most 60 ps | 470 of 12,528 clock pins over, worst 259.0 ps at `u_merge.g_lane[0].u_receive.g_row[2].stored[198]`; on the top's own tree (missed) | top sign-off |
-| Clock arrival at ports, top | within 46.875 ps of the mean | 48.0 ps at TT and 54.5 ps at FF, at `u_merge.g_lane[0].u_receive.g_row[0].stored[294]` (2 of 1,131 port registers at each; missed) | top sign-off |
+| DRC, top | no marker | passes (258 rules) | top sign-off |
+| Slew at SS, top | Liberty's limits | none over 0.32 ns at SS; 1 pin at TT (0.321 ns) and 9 at FF (0.333 ns) on `net14033`, in both modes (missed) | top sign-off |
+| Clock slew at TT, top | at most 60 ps | 365 of 12,528 clock pins over, worst 177.6 ps at `u_merge.g_lane[0].u_receive.g_row[3].stored[37]`; on the top's own tree (missed) | top sign-off |
+| Clock arrival at ports, top | within 46.875 ps of the mean | 47.5 ps at TT and 54.1 ps at FF, at `u_merge.g_lane[0].u_receive.g_row[0].stored[294]` (2 of 1,131 port registers at each; missed) | top sign-off |
 
 Figures resting on the SRAMs' timing or power are estimates, because the SRAMs have a typical view
 only and carry a 10% derate.
@@ -102,7 +109,7 @@ into the repository.
 | `make signoff` | Every level from a clean build to GDS, `signoff run` at every level, then the own checks below (hours, outside CI) |
 | `make scan-shift LEVEL=...` | Scan shift simulation in Icarus through every chain of a level; `scan-shift-bad` shows it failing on a broken chain |
 | `make flat-timing` | Flat timing of the assembled design in sta at SS and FF in both modes, from every level's final netlist and SPEF; `flat-timing-bad` shows it failing |
-| `make check-metrics` | Hold-buffer share, SLVT share, partition utilization and channel widths; `check-metrics-bad` shows each failing |
+| `make check-metrics [METRIC_ODBS=...]` | Hold-buffer share, SLVT share, partition utilization and channel widths, on the placed databases, or on those named (the figures above name each level's `6_final.odb`); `check-metrics-bad` shows each failing |
 | `make check-route-opens-bad` | The route stages' open-net check failing on a routed lane with three nets cut, and on `ROUTE_OPENS_ODB` when one is named; it needs a routed lane, so it runs in `make signoff`, not in CI |
 | `make clock-report` | Flat clock report at SS: tap spread, insertion delay and skew |
 | `make bumps` | Regenerates signoff/nrm_top.bumps.toml, the top's bump feed points for the IR-drop check |
@@ -131,12 +138,13 @@ the freeze on.
 
 Misses stand in signoff/pending with their figures. They are the top's size (45,759 cells at
 synthesis against 18,000; the merge's receive and item buffers), the cell total as placed, the
-partitions' utilization, the search partition's outline, slews on two nets at the top, clock
-slews and port skew on the top's own tree, 14 metal-spacing markers beside the H-tree, and hold
-buffers over 10% at the top (10.70%). The worst clock slews are on the receive
-rows' gated leaves, whose buffers stand beside the rows' clock gates 60 to 80 um from their
-registers. Moving them shifts the rows' clock arrival, on which hold between the rows rests, and
-routing the leaves of `clk` on M4 to M7 broke hold at FF by 32.9 ps, so that fix is still open.
+partitions' utilization, the search partition's outline, slews on one net at the top at TT and FF,
+clock slews and port skew on the top's own tree, 14 metal-spacing markers beside the H-tree, and
+hold buffers over 10% at the top (10.70%). The worst clock slews are on the receive rows' gated
+leaves, whose buffers stand 60 to 80 um from their registers round a lane partition. A buffer at
+the registers mends the slew but brings their clock later, by more than the hold slack at their
+inputs on 53 of the 64 slow leaves, so those stay open. The spacing markers stand at patches that
+the router adds beside vias, which the stages' own measurement of the drawn gaps does not read.
 Sign-off's IR check puts a hardened partition's current at the centre of each of its supply
 straps; this is a limit of the command, so the row starts with `tool:`, and `make ir-report`,
 which draws the current along the straps, stands in. `make signoff` has not yet run from a clean
