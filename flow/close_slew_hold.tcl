@@ -7,8 +7,13 @@ source flow/stage_figures.tcl
 # later, and the worst leaf's registers had less hold slack than its shift in the trial. The
 # rounds are those of the closing ECO's swap session (flow/close_swap.tcl), without its swaps near
 # the IR drop's worst points, and the extraction is read again after each round. The stage fails
-# if hold is still missed.
-read_db $out/6_10_slew.routed.odb
+# if hold is still missed. The port stage after it runs the same session on its own route
+# (SWAP_STAGE=6_11_port).
+set stage 6_10_slew
+if {[info exists ::env(SWAP_STAGE)]} {
+  set stage $::env(SWAP_STAGE)
+}
+read_db $out/$stage.routed.odb
 set ::clock_tree_built 1
 read_constraints constraints/$level.func.sdc
 source $platform/setRC.tcl
@@ -16,11 +21,11 @@ set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 source flow/patch_common.tcl
-set report [open $out/reports/6_10_slew.txt a]
+set report [open $out/reports/$stage.txt a]
 
 proc read_extraction {} {
   foreach corner {slow fast} {
-    read_spef -corner $corner $::out/6_10_slew.spef
+    read_spef -corner $corner $::out/$::stage.spef
   }
   read_constraints constraints/$::level.func.sdc
 }
@@ -140,8 +145,8 @@ if {[llength [$block getInsts]] != [dict size $masters]} {
 note "cells swapped: $swaps; [patch_figures]"
 
 if {[sta::worst_slack -min -corner fast] < 0 || [sta::worst_slack -min -corner slow] < 0} {
-  error "the slew stage leaves hold missed: [patch_figures]"
+  error "$stage leaves hold missed: [patch_figures]"
 }
-write_db $out/6_10_slew.odb
+write_db $out/$stage.odb
 close $report
-report_stage_figures 6_10_slew [list "cells swapped" $swaps]
+report_stage_figures $stage [list "cells swapped" $swaps]

@@ -154,7 +154,7 @@ $(OUT)/eco.hash $(OUT)/6_4_eco.odb: private HOLD_MARGIN := $(ECO_HOLD_MARGIN)
 # register outputs and hold (flow/eco_patch_hold.tcl), then the route in sessions as in the ECO
 # stage (flow/route_patch.tcl). It runs at 8 threads, whatever THREADS the make was given.
 ifeq ($(LEVEL),nrm_top)
-FINISH_FROM := 6_10_slew
+FINISH_FROM := 6_11_port
 PATCH_THREADS := 8
 PATCH_OPENROAD := openroad -no_init -no_splash -exit -threads $(PATCH_THREADS)
 $(OUT)/patch.hash: $(OUT)/6_4_eco.odb FORCE
@@ -315,6 +315,56 @@ $(OUT)/slew_hold.hash: $(OUT)/6_10_slew.routed.odb FORCE
 $(OUT)/6_10_slew.odb: $(OUT)/slew_hold.hash
 	openroad -no_init -no_splash -exit -threads $(CLOSE_THREADS) -log $(OUT)/logs/6_10_slew_hold.log flow/close_slew_hold.tcl
 $(OUT)/6_10_slew.odb: private override export THREADS = $(CLOSE_THREADS)
+
+# Port stage: clock arrival at the port registers at SS, TT and FF on the slew stage's extraction
+# (flow/port_arrivals.tcl, one corner a session); padding buffers taken out in front of the port
+# registers over PORT_SKEW_TARGET ps from the mean at some corner, and data nets with a pin over
+# PORT_DATA_SLEW ps at SS or FF split, with the changed nets routed again (flow/close_port.tcl);
+# then the swap session of the slew stage on the route's extraction. The target leaves about 7 ps
+# of the specification's 46.875 ps (5% of the period) for the route.
+PORT_SKEW_TARGET := 40
+# Ports left out of the port registers' search: the clocks, the ring ports and each level's
+# ring-clock scan chain (15, 23, and 33 to 63 in steps of 10), timed against ring_clk, and the
+# scan enable and resets, bounded by delays that ignore clock latency
+PORT_RING_CHAINS := 15 23 33 43 53 63
+PORT_SKIP := clk ring_clk scan_en rst_n ring_rst_n ring_* $(foreach n,$(PORT_RING_CHAINS),scan_in[$(n)] scan_out[$(n)])
+PORT_DATA_SLEW := 300
+PORT_DATA_BUFFER := BUFx8_ASAP7_75t_L
+export PORT_SKEW_TARGET PORT_SKIP PORT_DATA_SLEW PORT_DATA_BUFFER
+PORT_VIEWS := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/final/$(p).lef $(foreach corner,slow typical fast,$(BUILD)/$(p)/final/$(p).$(corner).lib))
+PORT_ARRIVALS_RUN = PORT_ODB=$(1) PORT_SPEF=$(2) PORT_CORNER=$(3) PORT_ARRIVALS=$(4) \
+  $(PATCH_OPENROAD) -log $(OUT)/logs/$(notdir $(basename $(4))).log flow/port_arrivals.tcl
+$(OUT)/port_before.hash: $(OUT)/6_10_slew.odb FORCE
+	@$(STAMP) $@ $< $(OUT)/6_10_slew.spef flow/port_arrivals.tcl $(CONSTRAINTS) $(PORT_VIEWS) \
+	  --setting PORT_SKIP="$(PORT_SKIP)"
+
+$(OUT)/6_11_port.before.slow.txt $(OUT)/6_11_port.before.typical.txt $(OUT)/6_11_port.before.fast.txt &: $(OUT)/port_before.hash
+	$(foreach corner,slow typical fast,$(call PORT_ARRIVALS_RUN,$(OUT)/6_10_slew.odb,$(OUT)/6_10_slew.spef,$(corner),$(OUT)/6_11_port.before.$(corner).txt) &&) true
+
+$(OUT)/port.hash: $(OUT)/6_11_port.before.slow.txt FORCE
+	@$(STAMP) $@ $(OUT)/6_10_slew.odb $(OUT)/6_10_slew.spef $(foreach corner,slow typical fast,$(OUT)/6_11_port.before.$(corner).txt) \
+	  flow/setup.tcl flow/stage_figures.tcl flow/patch_common.tcl flow/fix_common.tcl flow/net_check.tcl \
+	  flow/htree_spacing.tcl flow/route_common.tcl flow/slew_route.tcl flow/close_port.tcl $(CONSTRAINTS) \
+	  $(FINAL_PARTITION_VIEWS) --setting ROUTING_LAYERS=$(ROUTING_LAYERS) --setting CLOCK_LAYERS=$(CLOCK_LAYERS) \
+	  --setting PORT_SKEW_TARGET=$(PORT_SKEW_TARGET) --setting PORT_DATA_SLEW=$(PORT_DATA_SLEW) \
+	  --setting PORT_DATA_BUFFER=$(PORT_DATA_BUFFER)
+
+$(OUT)/6_11_port.routed.odb $(OUT)/6_11_port.spef &: $(OUT)/port.hash
+	rm -f $(OUT)/6_11_port.failed.odb $(OUT)/reports/6_11_port*.timing.txt
+	PORT_BEFORE=$(OUT)/6_11_port.before.%C.txt openroad -no_init -no_splash -exit -threads $(CLOSE_THREADS) \
+	  -log $(OUT)/logs/6_11_port.log flow/close_port.tcl
+$(OUT)/6_11_port.routed.odb $(OUT)/6_11_port.spef: private override export THREADS = $(CLOSE_THREADS)
+
+$(OUT)/port_hold.hash: $(OUT)/6_11_port.routed.odb FORCE
+	@$(STAMP) $@ $< $(OUT)/6_11_port.spef flow/setup.tcl flow/stage_figures.tcl flow/patch_common.tcl \
+	  flow/close_slew_hold.tcl $(CONSTRAINTS) $(FINAL_PARTITION_VIEWS) \
+	  --setting ROUTING_LAYERS=$(ROUTING_LAYERS) --setting CLOCK_LAYERS=$(CLOCK_LAYERS) \
+	  --setting CLOSE_SWAP_MARGIN=$(CLOSE_SWAP_MARGIN) --setting CLOSE_SWAP_SETUP_ROOM=$(CLOSE_SWAP_SETUP_ROOM)
+
+$(OUT)/6_11_port.odb: $(OUT)/port_hold.hash
+	SWAP_STAGE=6_11_port openroad -no_init -no_splash -exit -threads $(CLOSE_THREADS) \
+	  -log $(OUT)/logs/6_11_port_hold.log flow/close_slew_hold.tcl
+$(OUT)/6_11_port.odb: private override export THREADS = $(CLOSE_THREADS)
 else
 # Setup misses left by the ECO's route, repaired by threshold-voltage swaps on its extraction
 $(OUT)/setup_swap.hash: $(OUT)/6_4_eco.odb FORCE

@@ -15,7 +15,7 @@ export TOP_PAD_OFFSET
 
 # From the clock tree on, the top reads the partitions' final timing views
 FINAL_PARTITION_VIEWS := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/final/$(p).lef $(foreach corner,slow fast,$(BUILD)/$(p)/final/$(p).$(corner).lib))
-$(OUT)/6_1_cts.odb $(OUT)/6_2_global_route.odb $(OUT)/6_3_detail_route.odb $(OUT)/6_4_eco.odb $(OUT)/6_5_patch.odb $(OUT)/6_6_balance.odb $(OUT)/6_7_fix.odb $(OUT)/6_8_close.routed.odb $(OUT)/6_8_close.odb $(OUT)/6_9_size.odb $(OUT)/6_10_slew.routed.odb $(OUT)/6_10_slew.odb $(OUT)/6_final.odb: private export PARTITION_VIEW = final
+$(OUT)/6_1_cts.odb $(OUT)/6_2_global_route.odb $(OUT)/6_3_detail_route.odb $(OUT)/6_4_eco.odb $(OUT)/6_5_patch.odb $(OUT)/6_6_balance.odb $(OUT)/6_7_fix.odb $(OUT)/6_8_close.routed.odb $(OUT)/6_8_close.odb $(OUT)/6_9_size.odb $(OUT)/6_10_slew.routed.odb $(OUT)/6_10_slew.odb $(OUT)/6_11_port.before.slow.txt $(OUT)/6_11_port.routed.odb $(OUT)/6_11_port.odb $(OUT)/6_final.odb: private export PARTITION_VIEW = final
 
 # This recipe replaces the partitions' clock-tree stage for the top
 $(OUT)/cts.hash: $(OUT)/5_detail_place.odb FORCE

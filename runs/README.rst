@@ -1022,6 +1022,26 @@ reports' own lines, the cause and the fix.
      - 
      - 0 markers
      - 9,946.7
+   * - Partitions rebuilt from an empty build folder, full sign-off of each (top_port.rst)
+     - ``8838704``
+     - nrm_lane, nrm_search
+     - SIGNOFF PASS at both, figures as in signoff.csv
+     - +19.0, +4.7
+     - 0
+     - +9.2, +4.4
+     - 0
+     - 0
+     - 
+   * - Top rebuilt from an empty build folder, through the detailed route and route repair (top_port.rst)
+     - ``8838704``
+     - nrm_top
+     - detailed route, 0 violations, 0 open nets; port registers up to +60.5 ps off the mean at every corner
+     - -110.0
+     - -46,379.8
+     - -38.3
+     - 0
+     - 0
+     - 
 
 Records
 -------
@@ -1060,6 +1080,9 @@ Records
   sizing stage, and the top's full sign-off runs after them.
 - top_slew.rst: the slew stage after the sizing stage, its trial and the choice of clock leaves,
   the top's checks and sign-off after it, and the trace of the spacing markers to router patches.
+- top_port.rst: the rebuild from an empty build folder, the cause of the late port registers
+  (a long feed with padding buffers in front of a receive row's clock gate copy) and the port
+  stage.
 - signoff.csv: the figures of the last recorded sign-off run of each level, written by
   ``signoff run ... --record``.
 - pictures/: layout pictures of each level.

@@ -42,6 +42,13 @@ signed off because of:
 - electrical: slews on one net at TT and FF (1 and 9 pins, worst 0.333 ns); none at SS;
 - the top's size, and the IR check, whose row starts with `tool:`.
 
+The flow now ends with a port stage after the slew stage (flow/close_port.tcl, runs/top_port.rst).
+It takes padding buffers out of the clock paths of port registers more than 40 ps from the mean
+arrival at SS, TT or FF, and splits data nets with a pin over 300 ps at SS or FF. It has not yet
+run on the slew stage's database, so every figure of the top below is still that of the commit
+`5378557` flow's layout. The partitions and the top up to the detailed route were rebuilt from an
+empty build folder with the commit `8838704` flow and gave the same figures.
+
 No ECO or metal-change script was retired with this layout. flow/trials/setup_repair.tcl, a
 sizing trial outside the flow, runs at commit `f7dec19`. flow/trials/slew_measure.tcl and
 flow/trials/slew_choose.py, which chose the slew stage's leaves (flow/slew_leaves.txt) from a trial
@@ -139,7 +146,9 @@ the freeze on.
 Misses stand in signoff/pending with their figures. They are the top's size (45,759 cells at
 synthesis against 18,000; the merge's receive and item buffers), the cell total as placed, the
 partitions' utilization, the search partition's outline, slews on one net at the top at TT and FF,
-clock slews and port skew on the top's own tree, 14 metal-spacing markers beside the H-tree, and
+clock slews and port skew on the top's own tree (the late port registers are the ends of a scan
+chain behind a receive row's clock gate copy, fed over about 220 um of wire and three padding
+buffers, whose delay is larger against the mean at FF than at SS), 14 metal-spacing markers beside the H-tree, and
 hold buffers over 10% at the top (10.70%). The worst clock slews are on the receive rows' gated
 leaves, whose buffers stand 60 to 80 um from their registers round a lane partition. A buffer at
 the registers mends the slew but brings their clock later, by more than the hold slack at their
