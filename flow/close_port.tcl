@@ -189,6 +189,8 @@ foreach name [dict keys $removed] {
   if {[llength [$output getBTerms]] > 0} {
     error "pad $name drives a port"
   }
+  # The destroyed pad's handle would name the next new cell
+  set locked [lsearch -all -inline -not -exact $locked $pad]
   odb::dbInst_destroy $pad
   if {[$output getWire] ne "NULL"} {
     odb::dbWire_destroy [$output getWire]
@@ -200,6 +202,7 @@ foreach name [dict keys $removed] {
 # Data nets
 set added 0
 set data_split {}
+set data_left {}
 set slow_data [slow_nets $out/reports/6_11_port.limit.txt $::env(PORT_DATA_SLEW)]
 note "data nets with a standard cell's pin over $::env(PORT_DATA_SLEW) ps: [dict size $slow_data]\
   ([lsort [dict keys $slow_data]])"
@@ -225,6 +228,11 @@ dict for {name slew} $slow_data {
   set loads [lsort -integer -command [list apply {{origin a b} {
     expr {[distance [location $a] $origin] - [distance [location $b] $origin]}
   }} $origin] $loads]
+  # A buffer at the far end of a net with few loads would only move the slow slew to its input
+  if {[llength $loads] < 4} {
+    lappend data_left $name
+    continue
+  }
   set far [lrange $loads [expr {[llength $loads] / 2}] end]
   set best ""
   set best_sum 0
@@ -265,7 +273,8 @@ dict for {name slew} $slow_data {
   $buffer setPlacementStatus PLACED
   lappend data_split "$name ([llength $far] of [llength $loads] loads, [format %.1f $slew] ps)"
 }
-note "data nets split: [llength $data_split] ([join $data_split {, }])"
+note "data nets split: [llength $data_split] ([join $data_split {, }]); left, with under 4 loads:\
+  [llength $data_left] ([lsort $data_left])"
 
 legalize_changed $locked $cells_before
 set touched [changed_nets $before]
