@@ -103,6 +103,16 @@ A dry run of the stage's choice on the detailed route's database named five port
 and its 261 data nets over 300 ps are mended by the later stages, so the dry run tested the choice
 only.
 
+A trial of the whole stage then ran on the ECO stage's database, at 6 threads, with the data
+threshold at 400 ps so that its route had many nets to carry. There the two ends of chain 5 read
+35.3, 45.0 and 51.7 ps at SS, TT and FF, and the stage took out one pad (``htree_pad_8017115``).
+The trial first stopped in the legalization, because the removed pad's database handle, still in
+the list of held cells, named the first new buffer, and it split single-load nets, where a buffer
+at the load only moves the slow slew to its input. Both were mended at commit ``eb9808d``. The
+second trial reached its detailed route (399 nets changed, 4,960 violations at 30% of the first
+pass) and was killed by the kernel for memory at 24 GB, beside the flow's own patch-stage route of
+the same size. Only one route of the top fits in memory at a time.
+
 Not yet run
 -----------
 
